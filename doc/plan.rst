@@ -1,0 +1,569 @@
+.. =============================================================================
+.. plan.rst  specification, floorplan and clocking of ddrc
+.. =============================================================================
+
+======================================
+serifos-ddrc LPDDR4 channel controller
+======================================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+serifos-ddrc is one channel of an LPDDR4 memory controller. It accepts reads and
+writes from four AXI4 slave ports, splits them into 64-byte line requests,
+queues them in eight bank machines that reorder for open-row hits, and drives
+one x16 LPDDR4-3600 device through a DFI 1:4 PHY. It is implemented on ASAP7 as
+one flat level (top module ``ddrc``) of about 50,000 placed instances and eight
+SRAM macros, and closes at 900 MHz at the SS corner (0.63 V, 100 C).
+
+A flat level is used because the arbiter's one-cycle pick-and-update loop fans
+out to all eight bank machines. Any partition boundary would cut the most
+critical path of the design.
+
+The units are listed below in data-flow order. Each is one module in its own
+file under ``rtl/``.
+
+=================  =====================  ==================================================
+Unit               Module                 Function
+=================  =====================  ==================================================
+AXI port x4        ``axi_port``           burst check and split into line requests, W chunk
+                                          assembly, B and R response registers
+Port crossbar      ``port_crossbar``      line requests to the bank queue of their bank,
+                                          W chunks to the write buffer, round-robin
+Bank machine x8    ``bank_machine``       ``QUEUE_DEPTH`` entry queue, open row, bank
+                                          timers, one registered candidate
+Command arbiter    ``command_arbiter``    channel timers, oldest-first pick over nine
+                                          candidates, one command per ctl_clk cycle
+Refresh scheduler  ``refresh_scheduler``  per-bank refresh, ZQ calibration, device
+                                          initialization, APB maintenance requests
+DFI adapter        ``dfi_adapter``        CA phases, write data drain, read capture
+Write buffer       ``write_buffer``       two banks of 256x128 data and 256x32 enables and
+                                          check bits
+Read buffer        ``read_buffer``        two banks of 256x128 data and 256x32 check bits
+                                          and status
+SEC-DED            ``secded_encode``,     (72,64) Hsiao code, two codewords per 16-byte
+                   ``secded_decode``      chunk
+APB registers      ``apb_registers``      timing parameters, mode registers, maintenance
+                                          requests, status
+Clocks and resets  ``clock_reset``        dividers, test bypass, forwarded clocks, reset
+                                          synchronizers and sequencer
+=================  =====================  ==================================================
+
+SRAMs, clock gates and synchronizers are instantiated only through the wrappers
+``sram_256x128``, ``sram_256x32``, ``clock_gate`` and ``sync_cell``. Every flop
+has a synchronous reset. The ports, the register map and every ordering rule
+seen at the ports are specified in the interface specification.
+
+Address map
+-----------
+
+A 64-byte line is the unit of every device access. The AXI byte address is
+decoded as the following table gives.
+
+===========  ================================================
+Bits         Meaning
+===========  ================================================
+[5:0]        byte within the line (chunk c = [5:4])
+[10:6]       line within the 2 KB page, column C[9:5]
+[13:11]      bank
+[29:14]      row, 16 bits (8 Gb per channel)
+[31:30]      not decoded
+===========  ================================================
+
+Bank bits lie above the page, so a sequential stream stays in one open row for
+32 lines. A line is two BL16 bursts of the x16 device. The BL16 that holds the
+first chunk the request needs (``start_half``) is issued first.
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+All device-side clocks are derived from ``ck_root``, which comes from the DDR
+PLL and drives only the dividers and the reset sequencer. The clocks of both
+modes are given in the following table.
+
+=========  ==============================  ===========  ========================  =============
+Clock      Source                          Period (ps)  Shift mode                Uncertainty
+                                                                                  setup / hold
+=========  ==============================  ===========  ========================  =============
+ck_root    input port, DDR PLL             555.556      5 ns                      16.7 / 10
+ctl_clk    ck_root / 2, flop ctl_div_q     1111.111     bypassed to ck_root       33.3 / 10
+dfi_clk    ck_root / 4, flop dfi_div_q     2222.222     bypassed to ck_root       66.7 / 10
+apb_clk    input port, asynchronous        10000        muxed to ck_root          300 / 10
+=========  ==============================  ===========  ========================  =============
+
+In shift mode every clock has a 5 ns period and a setup uncertainty of 150 ps.
+
+``ctl_div_q`` toggles on every ck_root rise. ``dfi_div_q`` toggles on the
+ck_root rise at which ``ctl_div_q`` goes from 0 to 1, so dfi_clk rises together
+with every second ctl_clk rise. Each divider flop drives one clock buffer cell,
+and the generated clock is defined on that cell's output because the tree
+builder cannot start a tree at a register's own output. The buffer is followed
+by the test-mode bypass mux. In the constraints, ctl_clk is generated with
+edges 1, 3 and 5 of ck_root and dfi_clk with edges 1, 5 and 9.
+
+A ctl_clk cycle that begins with a dfi_clk rise is called even, the other odd.
+Paths between ctl_clk and dfi_clk are timed both ways at their true edge
+relation and are therefore single-cycle paths of 1111 ps. No false path is set
+between them. A two-cycle multicycle is allowed only where the RTL holds the
+data for two ctl_clk cycles, and each needs a written reason in the exception
+list and a testbench assertion.
+
+apb_clk is asynchronous to the controller. Every APB crossing is a qualified
+crossing, with the data held in a register while a toggle handshake passes
+through ``sync_cell`` instances. The held data paths are bounded by
+``set_max_delay`` of one ctl_clk period (1.111 ns).
+
+Reset sequence
+--------------
+
+The controller reset ``rst_n`` and the APB reset ``apb_presetn`` are active low
+and asynchronous at the pins. Inside the units every reset is synchronous and
+active high. ``rst_n`` is synchronized into ck_root by a two-stage
+``sync_cell``, and a small sequencer on ck_root runs the controller reset in the
+order below.
+
+#. On assertion the ctl_clk and dfi_clk domain resets are asserted together,
+   and the dividers keep running for 32 ck_root edges so that every register
+   behind them, gated or not, sees the reset.
+#. Both divider flops are cleared and held, so ctl_clk and dfi_clk stop low.
+#. On the synchronized release the dividers restart on a fixed ck_root edge,
+   with ctl_clk and dfi_clk rising together.
+#. The domain resets stay asserted for 32 further ck_root edges and are then
+   released through one retiming flop in each domain (``ctl_reset`` on ctl_clk,
+   ``dfi_reset`` on dfi_clk).
+
+The synchronizer and sequencer flops are reset from the synchronized
+``rst_n``, so from an all-X power-up the block reaches a known state as soon as
+``rst_n`` has been low for the synchronizer depth. Because the restart edge is
+fixed, dfi_clk rises on the same ck_root edge after every release. The paths
+from the sequencer into the divided domains are synchronous but need hold
+padding, because the divided clocks arrive at their sinks later than ck_root
+arrives at the sequencer.
+
+Every clock gate's enable is ORed with its domain reset inside the unit, so a
+synchronous reset reaches a unit whose gate was off. After a controller reset
+the bank machines hold every bank closed, and the refresh scheduler runs the
+full device initialization before any AXI request is accepted.
+
+``apb_presetn`` is synchronized into the APB domain clock (apb_clk, or ck_root
+in shift mode) and resets only the APB domain. What each reset alone does at
+the ports is specified in the interface specification.
+
+Command scheduling
+==================
+
+One ctl_clk cycle is two tCK and holds exactly one CA command slot (two DFI
+phases). A one-part command (PRE, PREA, REFpb, MPC) fills one slot. A two-part
+command (ACT, RD, WR, MWR, MRW) fills two consecutive slots. Column commands
+issue only in even cycles, so each BL16 fills whole dfi_clk cycles of data.
+The command encoding follows JEDEC JESD209-4, LPDDR4, command truth table, and
+the two-part mapping follows LiteDRAM documentation, How LPDDR4 command
+translation works.
+
+Each bank machine offers one registered candidate with a ready bit computed a
+cycle ahead from its registered timers and the column slot rule. The refresh
+scheduler is the ninth candidate. In each cycle the arbiter masks the ready
+bits with a decode of its last issued command register as the following table
+gives, picks the oldest eligible candidate and updates the channel and bank
+timers, all within one ctl_clk cycle.
+
+==============================  ==============================================
+Last issued command             Candidates masked in the next cycle
+==============================  ==============================================
+any two-part command            all nine (the CAS-2, ACT-2 or MRW-2 slot)
+any command                     its own candidate
+REFpb                           every ACT and REFpb (tRRD, tpbR2pbR)
+PRE or PREA                     every PRE and PREA (tPPD)
+==============================  ==============================================
+
+The ages of the nine candidates are compared one cycle ahead into a 9x9 older
+matrix, so only the select, the command mux and the timer update lie in the
+loop. A candidate older than ``age_cap`` is served before any row hit. The
+refresh candidate at its urgent level outranks every other candidate. A column
+candidate of one direction that has aged masks the column candidates of the
+other direction until it issues, so that a steady stream of reads cannot hold
+off a write indefinitely, and the reverse.
+
+Throughput
+----------
+
+The channel's full rate is one 64-byte line every 8 ctl_clk cycles. A line is
+four AXI beats, four dfi_clk cycles of 128 bits and two BL16 bursts, and with
+tCCD of 4 ctl_clk cycles the two column commands of a line take 8 cycles. The
+channel rate is therefore
+
+   64 B / (8 x 1.1111 ns) = 7.2 GB/s
+
+which equals the device's own peak (2 B x 3600 MT/s). The slots of one line
+period at full rate are used as the following table gives.
+
+=====  ======  ===================================================
+Cycle  Parity  CA slot
+=====  ======  ===================================================
+0      even    RD-1 or WR-1, first half of the line
+1      odd     CAS-2
+2      even    free for a one-part command or the first part of ACT
+3      odd     free
+4      even    RD-1 or WR-1, second half of the line
+5      odd     CAS-2
+6      even    free
+7      odd     free
+=====  ======  ===================================================
+
+Half of the slots remain for ACT, PRE and refresh. A two-part row command is
+ready only where it does not take a column slot that is due, so an ACT may use
+cycles 2 and 3 or 6 and 7 but never 3 and 4. Without this rule an ACT offered
+in cycle 3 would push the column command to cycle 5, and a handful of such slips
+in a 512-line window is enough to exceed 8.0 cycles per line.
+
+The AXI side is not the limit. Each port can move one 16-byte beat per ctl_clk
+cycle (14.4 GB/s), twice the channel rate.
+
+Refresh and ZQ budget
+---------------------
+
+Refresh is per bank, round-robin over the eight banks. The figures below are
+the defaults for an 8 Gb channel at 900 MHz.
+
+================================  ===============  ==============
+Parameter                         Device value     ctl_clk cycles
+================================  ===============  ==============
+tREFIpb (tREFI / 8)               488 ns           439
+tRFCpb                            140 ns           126
+tpbR2pbR                          90 ns            81
+tZQCAL                            1 us             900
+tZQLAT                            30 ns            27
+================================  ===============  ==============
+
+One REFpb issues every 439 cycles and keeps its bank busy for 126 cycles, so
+some bank is in refresh 126 / 439 = 28.7% of the time, while each single bank
+is in refresh 126 / (8 x 439) = 3.6% of its own time. A refresh costs at most
+four CA slots (PRE, REFpb and the two parts of the ACT that reopens the row),
+which is 0.9% of all slots and comes out of the free half. Refresh therefore
+costs no bandwidth as long as other banks hold row hits while one bank is
+refreshed.
+
+Up to eight REFpb may be postponed, which covers 8 x 439 = 3512 cycles
+(3.9 us). A postponed refresh waits for its bank to close. From six postponed
+the due bank stops offering row hits and offers PRE once tRAS allows, and at
+eight the REFpb outranks every candidate. Eight postponed refreshes are caught
+up in 8 x 81 = 648 cycles at the tpbR2pbR spacing.
+
+ZQ calibration is a ZQCAL START, then a ZQCAL LATCH 900 cycles later. Commands
+continue during the calibration, but no command may follow the latch for 27
+cycles. At the default interval of 2 x 1024 = 2048 cycles each latch closes
+the command bus for 1.3% of the time, which costs about 3.4 line periods. A
+512-line window (4096 cycles) that contains a latch cannot reach 8.0 cycles
+per line, so the throughput measurement must be made either with a longer ZQ
+interval programmed over APB or over a window free of ZQ latches, and the run
+record must say which.
+
+Read return pipeline
+--------------------
+
+Read data must reach the R channel within 7 ctl_clk cycles of its arrival at
+the DFI pins when the port's R channel is free and nothing older of its ID is
+outstanding. The planned pipeline takes 6 cycles, which leaves one cycle for
+arbitration of the read buffer between ports. The edges are counted from the
+ctl_clk edge at which the dfi_clk capture flops take the chunk, and the steps
+are listed in the following table.
+
+===============  ===========================================================
+ctl_clk edge     Step
+===============  ===========================================================
+0                chunk captured in dfi_clk flops at the DFI pins
+1                moved into ctl_clk flops (single-cycle dfi_clk to ctl_clk)
+2                SEC-DED encoded and written into the read buffer line
+                 allocated when the read burst was split
+3                that line read from the SRAM bank of its chunk
+4                SRAM output registered in the buffer channel
+5                checked, corrected and loaded into the port's R register
+===============  ===========================================================
+
+The SRAM output register at edge 4 is needed because the decode after the
+macro is estimated at about 1019 ps in RVT against about 1058 ps available. The two
+chunks of one BL16 arrive two cycles apart and alternate between the two SRAM
+banks (bank = chunk bit 0), so a line's fills never meet its own beat reads on
+one macro. The bound is checked by a testbench assertion on every R beat.
+
+Area and outline
+================
+
+Flop estimate
+-------------
+
+The flop count is estimated by unit in the following table. Every figure is an
+estimate from the field widths of the line request, the issued command and the
+timing parameters, and is rechecked at the first synthesis.
+
+==========================  ==============================================  ===========
+Unit                        Basis                                           Flops
+==========================  ==============================================  ===========
+Bank queues, 8 x 8 entries  44 bits per entry (request, stamp, state)       2800
+Bank timers and open rows   about 80 per bank                               650
+AXI ports, 4                skid, chunk, B and R registers, split state     2550
+Command arbiter             timers, older matrix, issue register            300
+Refresh scheduler           interval and initialization counters            150
+DFI adapter                 CA, write and read data stages, read FIFO       800
+Write and read buffers      fill and drain stages                           850
+APB registers               two copies of the timing parameters, mode       700
+                            registers, status
+Clocks and resets           dividers, sequencer                             30
+Total                                                                       about 8800
+==========================  ==============================================  ===========
+
+About 3,400 of these flops sit in the bank machines and scale with
+``QUEUE_DEPTH``. Each queue entry is about 44 flops, so one step of depth moves
+the count by about 350 flops and, with their logic, about 1,500 instances.
+
+Instances and area
+------------------
+
+The area estimate that sets the first outline is given in the following table.
+The standard-cell area uses the LEF sizes of ``SDFHx1_ASAP7_75t_R``
+(0.3645 um\ :sup:`2`) for every flop and an average of 0.085 um\ :sup:`2` for
+the remaining cells, which is the mean of the common two-input, AOI and buffer
+cells of the kit.
+
+===========================  ===========================================  ================
+Item                         Basis                                        Estimate
+===========================  ===========================================  ================
+Flops                        table above                                  8,000 to 8,800
+Instances after synthesis    flops and logic                              about 44,600
+Hold buffers and clock tree  about 12% (720 macro inputs, flops, tree)    about 5,400
+Placed instances                                                          50,000
+Tap and end cells            25 um tap spacing, row breaks at the macros  about 5,000
+Flop area                    8,000 x 0.3645 um2                           2,916 um2
+Other standard-cell area     42,000 x 0.085 um2                           3,570 um2
+Standard-cell area                                                        about 6,500 um2
+Macro area                   4 x 1404.5 um2 + 4 x 351.1 um2               7,022 um2
+Core area at 52%             13,522 um2 / 0.52                            about 26,000 um2
+===========================  ===========================================  ================
+
+``QUEUE_DEPTH`` (8 planned, 4 to 12 allowed) is set from the first placed
+count to come nearest 50,000 placed instances. The synthesized count is not
+used for this because hold repair and the tree add about 12% after synthesis.
+The count compared excludes tap, end and filler cells, which serve no function
+of the design. The outline is fixed from the first synthesis and locked at RTL
+freeze.
+
+Outline
+-------
+
+An outline near 1.6:1 with an area of 26,000 um\ :sup:`2` is 204 x 127.5 um.
+It is rounded up to a core of about 208 x 130 um (27,040 um\ :sup:`2`, 50%
+utilization) so that the macro band, with its halos, leaves a full band of rows
+for the AXI ports above it and the DFI adapter below it. The long edges face
+north and south.
+
+Floorplan
+=========
+
+Placement of units
+------------------
+
+The data flow runs from north to south through the buffers. Each AXI port's
+logic is placed under its own pins in the north band, port 0 to port 3 from
+west to east. The DFI adapter is placed above the DFI pins in the south band,
+and the APB registers and the reset logic on the west edge near their pins.
+
+The eight macros sit in the middle band in two clusters, the write buffer west
+of centre and the read buffer east of centre. The macro pins are on one edge,
+on M4, so every macro is placed with R0 or MY to face its logic. In each
+cluster the two 256x128 macros face each other across a channel that holds
+the SEC-DED and buffer logic. Each 256x32 macro stands outside the 256x128
+macro of the same bank with its pins toward the channel, and its nets cross the
+256x128 macro on M5 to M7. The bank machines and the arbiter sit between the
+clusters, where the arbiter's fan-out to the eight bank machines is shortest.
+The dividers sit at the centre of the clock sinks, fed by a buffered ck_root
+trunk from the south pin.
+
+The widths of the macro band from west to east are given in the following
+table. The figures are planning values, and the floorplan script sets the
+final coordinates.
+
+===============================================  ==========
+Part                                             Width (um)
+===============================================  ==========
+West margin                                      6
+Write cluster: 256x32, halo, 256x128, channel,   68
+256x128, halo, 256x32 (8.36 + 2 + 16.72 + 14 +
+16.72 + 2 + 8.36)
+Bank machines and arbiter                        60
+Read cluster, as the write cluster               68
+East margin                                      6
+Total                                            208
+===============================================  ==========
+
+The macros are 84 um tall. With 2 um halos the macro band takes 88 um of the
+130 um height, which leaves about 24 um for the AXI band in the north and
+18 um for the DFI band in the south.
+
+Pins
+----
+
+Every top port bit is counted by edge in the following table.
+
+==========================  ========  ==========================================
+Edge and group              Bits      Breakdown
+==========================  ========  ==========================================
+North, each AXI port        402       AW 53, W 147, B 10, AR 53, R 139
+North, four ports           1608
+North, ctl_clk_out          1
+North total                 1609
+South, DFI outputs          186       cs 4, address 24, cke 4, reset_n 1,
+                                      wrdata_en 4, wrdata 128, wrdata_mask 16,
+                                      rddata_en 4, init_start 1
+South, DFI inputs           133       rddata 128, rddata_valid 4,
+                                      init_complete 1
+South, clocks               2         ck_root, dfi_clk_out
+South total                 321
+West, APB                   83        clock 1, reset 1, paddr 12, psel 1,
+                                      penable 1, pwrite 1, pwdata 32, prdata 32,
+                                      pready 1, pslverr 1
+West, rst_n                 1
+West, test                  34        test_mode 1, scan_en 1, scan_in 16,
+                                      scan_out 16
+West total                  118
+All edges                   2048
+==========================  ========  ==========================================
+
+North and south pins are on M5 (vertical, 0.048 um pitch) and west pins on
+M4 (horizontal, 0.048 um pitch). The density each edge needs is derived in the
+following table, for a 208 um north and south edge and a 130 um west edge.
+
+=====  ====  ===========  ==========  =================  ==================
+Edge   Pins  Pins per um  um per pin  Tracks per pin      Share of tracks at
+                                                          one pin every two
+=====  ====  ===========  ==========  =================  ==================
+North  1609  7.74         0.129       2.7 (M5)           74%
+South  321   1.54         0.648       13.5 (M5)          15%
+West   118   0.91         1.10        22.9 (M4)          9%
+=====  ====  ===========  ==========  =================  ==================
+
+The north edge is the dense one. Each port gets a quarter of it (52 um for 402
+pins), and pins are placed on every second M5 track, which leaves a free track
+beside every pin for its via. The ports' W and R data buses are then routed
+south to the buffer clusters on M3, M5 and the free part of M7.
+
+Routing layers
+--------------
+
+Signals route on M1 to M7. A third of the M7 tracks is reserved for the SoC's
+routes over the block, as routing blockages in evenly spaced vertical bands.
+With 3250 M7 tracks (0.064 um pitch) across 208 um, eight bands of 8.7 um
+(136 tracks each) at a pitch of 26 um reserve 1088 tracks. The bands are
+vertical, so the north-south buses keep M3, M5 and two thirds of M7, and the
+east-west signals keep M2, M4 and M6. M8 and M9 carry only power.
+
+Power grid
+----------
+
+The grid has followpin rails on M1 and M2 along the cell rows, straps on M5 and
+M6, and a mesh on M8 and M9. The M5 and M6 straps also cross the macros and
+connect their M4 supply pins. The block's supply pins are on M9, where the SoC
+grid lands on them. Static IR drop is limited to 3% on each rail with
+3.5 mW per 256x128 macro and 1.2 mW per 256x32 macro (18.8 mW for the eight
+macros). The standard-cell power for the analysis is taken from the activity of
+the workload run.
+
+Clock tree and insertion budget
+===============================
+
+The insertion delay from the ck_root pin to any sink is limited to 420 ps at
+every corner, because the PHY matches its own divider to this block. Skew is
+limited to 80 ps within each domain and between ctl_clk and dfi_clk at the
+crossing flops. Every cell on the clock path (input buffer, divider flops, the
+cells after them, the bypass mux, clock gates and tree buffers) is SLVT. These
+are a few hundred cells against a limit of 28% SLVT. The RTL names the RVT
+cells for the divider buffers (``BUFx4``), the bypass muxes (``AO22x2``, as the
+kit has no clock mux) and the clock gate (``ICGx1``), and the flow replaces each
+with the SLVT cell of the same footprint.
+
+Clock gates are placed at the first level below the bypass mux, so they take
+the place of a buffer level. The tree below them is an H-tree from the centre
+on M5 and M6. The budget is split by stage in the following table, from SS
+Liberty at 0.63 V and 100 C.
+
+==============================================  ===========  ======================================
+Stage                                           Budget (ps)  SS SLVT Liberty check (ps)
+==============================================  ===========  ======================================
+ck_root input buffer and trunk to the centre    65           29 for BUFx12f at 30 fF, then wire
+Divider flop and the clock buffer after it      75           46 for DFFHQNx1 CLK to QN at 1 fF,
+                                                             25 for BUFx4 at 3 fF
+Bypass mux                                      35           33 to 36 for AO22x2 at 6 fF
+Clock gate                                      30           28 to 30 for ICGx1 at 4 fF
+Tree buffers and wire to the farthest sink      215          36 per level for BUFx8 at 20 fF
+Total                                           420
+==============================================  ===========  ======================================
+
+In RVT the divider flop alone takes 103 ps at 4 fF, so the
+budget holds only with SLVT on the clock path. The sinks on the ungated
+ctl_clk see a tree buffer in place of the gate. A trial tree on the first
+floorplan proves the budget before the outline is locked.
+
+Forwarded clocks
+----------------
+
+``ctl_clk_out`` and ``dfi_clk_out`` are built as endpoints of their trees and
+balanced within 80 ps of the mean arrival at their domain's port registers,
+at SS and at FF. This is checked in the clock-tree report. The NoC and the PHY
+therefore see the phase of each divided clock at the block boundary, and the
+port budgets are counted from the mean arrival of the port's own clock at the
+block's registers.
+
+Test
+====
+
+Every flop is a scan flop (``SDFHx1``, which has only a QN output, so every
+chain inverts at each flop). There are 16 chains between ``scan_in[15:0]`` and
+``scan_out[15:0]``. Each chain stays within one clock domain, so no chain needs
+a lockup latch, and no chain ends on the first stage of a synchronizer. In
+shift mode (``test_mode`` = 1) both dividers are bypassed and the APB domain's
+clock mux selects ck_root, so every chain shifts on ck_root at 200 MHz.
+``scan_en`` drives the test enable of every clock gate, so gated flops shift.
+
+The scan ports are present in the RTL with ``scan_out`` tied low. The flow
+swaps the flops for scan flops after the floorplan and stitches the chains by
+location after the first global placement. The planned split by domain is
+given in the following table. The flop counts are estimates.
+
+========  ======  =====================  ========================
+Domain    Chains  Flops (estimate)       Flops per chain
+========  ======  =====================  ========================
+ctl_clk   13      about 7,100            about 550
+dfi_clk   1       about 450              about 450
+apb_clk   1       about 450              about 450
+ck_root   1       about 30               about 30
+========  ======  =====================  ========================
+
+One load of the longest chain takes about 550 x 5 ns = 2.75 us. A scan shift
+simulation flushes a pattern through every chain and checks the inversion count
+of each.
+
+Verification
+============
+
+The specification, a reference model and a self-checking testbench written
+from the specification come before or beside the RTL. The testbench
+(``tb/ddrc_tb.sv``) drives the four AXI ports and the APB port, and models the
+PHY and the device. The device model checks every command against the timing
+parameters, every bank's refresh interval and the data of every read. The bank
+queue ordering and the per-port return order are also model-checked, as
+described at the end of this section.
+
+The workload run prints ``FIGURE line_cycles N``, the ctl_clk cycles per
+64-byte line over a window of at least 512 lines of sustained row-hit reads
+from all four ports, with refresh running. The limit is 8.0. Its activity is
+also used for the power and IR-drop analysis.
+
+No run has been recorded yet. Every figure in this document rests on the
+estimates and Liberty checks above, and none is a measured result.
+
+.. include:: models.rst
