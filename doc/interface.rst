@@ -175,7 +175,8 @@ A beat of size below 16 bytes uses the byte lanes of its address within the
 16-byte chunk, as AXI4 defines. For a write, the port merges consecutive beats
 that fall in one chunk by their strobes and sends each touched chunk once to
 the write buffer, with its 16 byte enables. Exactly the bytes whose strobe is
-set are written. A line request is masked when any of the 64 bytes of its line
+set within the lanes of their beat are written, and strobes outside those lanes
+are ignored. A line request is masked when any of the 64 bytes of its line
 is not enabled, and is then issued as MASKED-WRITE. For a read, each beat
 returns the whole chunk that holds its address, so the requested bytes are on
 their own lanes.
@@ -447,7 +448,9 @@ init_mrw         init      CKE high to the first MRW, in 64 cycles             2
 ===============  ========  ==================================================  =======
 
 The full names of the last three are init_reset_cycles, init_cke_cycles and
-init_mrw_cycles. A parameter of 0 is not supported.
+init_mrw_cycles. A t_refipb of 0 stops refresh and a zq_interval of 0 stops
+the periodic ZQ calibration, which is meant only for testing. Any other
+parameter of 0 is not supported.
 
 Resets
 ======
@@ -547,8 +550,8 @@ Refresh and ZQ against traffic
 
 Refresh and ZQ calibration never change data and never reorder requests. They
 only delay commands. A bank being refreshed is unavailable for tRFCpb after its
-REFpb, and a REFpb waits for its bank to close. Up to eight REFpb may be
-postponed. From six postponed, the due bank stops serving row hits and is
+REFpb, and a REFpb waits for its bank to close. A due bank with an empty queue
+is closed at once. Up to eight REFpb may be postponed. From six postponed, the due bank stops serving row hits and is
 closed, and at eight the REFpb is issued before any other command. After a
 ZQCAL LATCH no command issues for t_zqlat.
 
@@ -574,9 +577,11 @@ responses for a write and in ID order for a read.
 Mode register writes during traffic
 -----------------------------------
 
-A write to the MRW register asks for one MRW command. It is issued between
-other commands, and no command issues for t_mrw after it. Its order against
-AXI requests accepted before or after the APB write is free. A second MRW or
+A write to the MRW register asks for one MRW command. While it is pending,
+every bank stops serving row hits and is closed, and the MRW issues once all
+banks are closed. No command issues for t_mrw after it, and traffic then
+resumes. Its order against AXI requests accepted before or after the APB write
+is free. A second MRW or
 ZQ request waits while the previous one of its kind is pending (CONTROLLER bits
 4 and 5). A mode register change that alters the latencies or the burst must
 be made only while the AXI ports are idle, with wr_lat and rd_en_lat updated
