@@ -117,4 +117,43 @@ package ddrc_pkg;
     logic [15:0] init_mrw_cycles;    // CKE high to first MRW, in units of 64
   } timing_t;
 
+  // ---------------------------------------------------------------------------
+  // SEC-DED (72,64) parity-check matrix
+  // ---------------------------------------------------------------------------
+  // Data columns 0 to 55 are the 56 weight-3 bytes in ascending order, and
+  // columns 56 to 63 are 8'h1F rotated left by 0 to 7. Every row then covers
+  // exactly 26 data bits, which keeps the XOR trees equal in depth.
+  localparam int SECDED_DATA_BITS  = 64;
+  localparam int SECDED_CHECK_BITS = 8;
+
+  function automatic logic [SECDED_CHECK_BITS-1:0][SECDED_DATA_BITS-1:0] secded_rows();
+    logic [SECDED_CHECK_BITS-1:0][SECDED_DATA_BITS-1:0] rows;
+    logic [7:0] value;
+    int column;
+    int weight;
+    rows = '0;
+    column = 0;
+    for (int candidate = 0; candidate < 256; candidate++) begin
+      value = candidate[7:0];
+      weight = 0;
+      for (int row = 0; row < SECDED_CHECK_BITS; row++) begin
+        weight = weight + int'(value[row]);
+      end
+      if (weight == 3) begin
+        for (int row = 0; row < SECDED_CHECK_BITS; row++) begin
+          rows[row][column] = value[row];
+        end
+        column = column + 1;
+      end
+    end
+    for (int rotation = 0; rotation < 8; rotation++) begin
+      for (int row = 0; row < SECDED_CHECK_BITS; row++) begin
+        rows[row][56 + rotation] = (((row - rotation + 8) % 8) < 5);
+      end
+    end
+    return rows;
+  endfunction
+
+  localparam logic [SECDED_CHECK_BITS-1:0][SECDED_DATA_BITS-1:0] SECDED_ROWS = secded_rows();
+
 endpackage
