@@ -145,7 +145,7 @@ module apb_registers
   // ---------------------------------------------------------------------------
   // Access decode
   // ---------------------------------------------------------------------------
-  typedef enum logic [1:0] {
+  typedef enum logic {
     ACCESS_IDLE,
     ACCESS_WAIT
   } access_state_t;
@@ -245,10 +245,6 @@ module apb_registers
             access_state <= ACCESS_IDLE;
             pready       <= 1'b1;
           end
-        end
-
-        default: begin
-          access_state <= ACCESS_IDLE;
         end
       endcase
     end
