@@ -1,0 +1,201 @@
+.. =============================================================================
+.. design_review.rst  review findings, fixes and covering tests
+.. =============================================================================
+
+==============================
+serifos-ddrc design review
+==============================
+
+.. sectnum::
+   :suffix: .
+
+Findings
+========
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Each finding below gives the failing case, its
+severity, the fix now in the specification and the test or run that covers it.
+A covering test is named by its testbench test (``+test=NAME``) and is marked
+run only when a run record names it. No run has been recorded yet.
+
+The findings of the first review are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - 1
+     - REFpb to bank 5 issues in cycle t. Bank 2's ACT ready bit, computed
+       during t, lets ACT-1 issue at t+1, 1.1 ns after the REFpb against a
+       tRRD of 10 ns. A second REFpb can follow the same way against a
+       tpbR2pbR of 90 ns.
+     - high
+     - Ready bits are masked by a decode of the last issued command register.
+     - device-model timing checks in every test, ``finding1``
+     - not yet run
+   * - 2
+     - Port 1 raises AW and AR to line X together and sends W only after R
+       returns. AW is queued without data, AR waits behind it by the same-line
+       rule, and the bank deadlocks.
+     - high
+     - A write's line request enters its bank queue only when its data is
+       buffered, and B follows.
+     - ``finding2``
+     - not yet run
+   * - 3
+     - Port 0 sends AR id 1 (row miss), then AR id 2 (row hit). Returned in
+       acceptance order, id 2's data waits about 33 cycles with R idle,
+       against the 7-cycle bound.
+     - medium
+     - Same-ID reads keep their order, and different IDs return as data
+       arrives.
+     - ``finding3``, with the R latency assertion
+     - not yet run
+   * - 4
+     - With no slot rule, an ACT ready in cycle 3 takes cycles 3 and 4 and
+       pushes the RD due in cycle 4 to cycle 5. About 5 such slips in 512
+       lines give 8.01 cycles per line.
+     - medium
+     - Column slot eligibility is part of the ready bits.
+     - ``workload``, FIGURE line_cycles at most 8.0
+     - not yet run
+   * - 5
+     - Divider, generated-clock cell, mux and gate take about 178 ps in SLVT
+       and 268 ps in RVT before any tree. With a 300 ps tree the farthest
+       gated flop sees 478 to 568 ps against 420 ps.
+     - high
+     - Budget re-split from SS Liberty, SLVT on every clock-path cell, gates
+       at the first level below the mux, H-tree from the centre, trial tree on
+       the first floorplan.
+     - clock-tree report and insertion check at SS and FF
+     - not yet run
+   * - 6
+     - The decode after the read buffer SRAM needs about 1019 ps in RVT
+       against about 1058 ps available, before the skew between the gated
+       SRAM clock and the R register.
+     - low
+     - The SRAM output is registered in the buffer channel, and the return
+       takes 6 of its 7 cycles.
+     - placed timing at SS, ``finding3``
+     - not yet run
+   * - 7
+     - Placed instances exceed the synthesized count by about 12% (hold
+       buffers on 720 macro inputs and on flops, clock tree), so a depth set
+       from synthesis overshoots 50,000.
+     - low
+     - QUEUE_DEPTH is set from the first placed count.
+     - first placed run
+     - not yet run
+   * - 8
+     - At power-up the dividers are X, the counter meant to hold them runs on
+       their X clocks, and every control output stays X.
+     - high
+     - A ck_root sequencer runs the reset, holds the dividers, restarts them
+       on a fixed edge and releases the domain resets through retiming flops.
+     - four-state simulation from an all-X start, netlist phase check over
+       16 resets
+     - not yet run
+   * - 9
+     - Bank 5 holds row 0x1A3 open with an empty queue and its gate off. It
+       keeps its open-row state through a controller reset, and the next read
+       to that row is sent as a hit to a precharged bank.
+     - high
+     - Every gate enable is ORed with its domain reset, and all banks are
+       closed before the first access.
+     - ``finding9``
+     - not yet run
+   * - 10
+     - Four ports read within one row of bank 0. Hits are always served first,
+       so bank 0 is never precharged and its refresh is postponed without end.
+     - high
+     - From six postponed the due bank stops offering hits and closes, and at
+       eight the REFpb outranks every candidate.
+     - ``finding10``, device-model refresh interval check
+     - not yet run
+   * - 11
+     - ARLEN=255 needs 256 SLVERR beats, but a port has 32 read lines
+       (128 beats), so ARREADY stays low and the port hangs.
+     - medium
+     - An illegal burst takes no buffer line. Its read beats come from the R
+       register and its W beats are dropped, in order.
+     - ``finding11``
+     - not yet run
+   * - 12
+     - The divider and bypass mux take about 80 ps in SLVT and 138 ps in RVT
+       against the 60 ps first allowed.
+     - medium
+     - Merged into the budget of finding 5.
+     - as finding 5
+     - not yet run
+
+Further cases
+=============
+
+Six further cases were found by reading the plan after the first review. They
+are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - 13
+     - A steady read stream holds off a write forever. Every read restarts
+       tRTW, and oldest-first sees only ready candidates, so the aged write is
+       never ready when a pick is made.
+     - high
+     - The arbiter keeps a read or write direction and switches it when an
+       aged column candidate of the other direction waits.
+     - ``starve``
+     - not yet run
+   * - 14
+     - The last-command mask covers only the issuing candidate, so another
+       bank's command can take the CAS-2 slot of a two-part command.
+     - high
+     - All nine candidates are masked in the cycle after any two-part
+       command.
+     - device-model command sequence check in every test
+     - not yet run
+   * - 15
+     - After ``rst_n`` alone, AXI traffic can reach the device before its
+       banks are closed and before it is initialized.
+     - high
+     - A device-ready bit is cleared by ``rst_n``. AXI ready stays low and
+       only initialization commands issue until the controller's own
+       initialization ends. ``dfi_reset_n`` and CKE are low in reset.
+     - ``reset_ctl``
+     - not yet run
+   * - 16
+     - Legal AXI4 accesses (narrow, single-beat, spanning several lines) are
+       answered with SLVERR.
+     - high
+     - Every legal burst is split into line requests. SLVERR is kept for
+       reserved or illegal encodings.
+     - ``random``, against the reference model
+     - not yet run
+   * - 17
+     - Precharges to different banks can issue 2 tCK apart against a tPPD of
+       4 tCK.
+     - high
+     - A tPPD channel timer, and a PRE mask in the cycle after a PRE.
+     - device-model tPPD check in every test
+     - not yet run
+   * - 18
+     - The forwarded clocks have no timing limit, so the NoC and the PHY could
+       see a phase far from that of the port registers.
+     - medium
+     - ``ctl_clk_out`` and ``dfi_clk_out`` are balanced tree endpoints within
+       80 ps of the mean arrival at their port registers, at SS and FF.
+     - clock-tree report at SS and FF
+     - not yet run
