@@ -182,13 +182,19 @@ REFpb                           every ACT and REFpb (tRRD, tpbR2pbR)
 PRE or PREA                     every PRE and PREA (tPPD)
 ==============================  ==============================================
 
-The ages of the nine candidates are compared one cycle ahead into a 9x9 older
-matrix, so only the select, the command mux and the timer update lie in the
-loop. A candidate older than ``age_cap`` is served before any row hit. The
-refresh candidate at its urgent level outranks every other candidate. A column
-candidate of one direction that has aged masks the column candidates of the
-other direction until it issues, so that a steady stream of reads cannot hold
-off a write indefinitely, and the reverse.
+The nine candidates are ranked one cycle ahead into a 9x9 older matrix, so
+only the select, the command mux and the timer update lie in the loop. The
+refresh candidate at its urgent level ranks first, column commands rank above
+row commands, and age decides within each class, with equal ages going to the
+lower candidate number. Within a bank, an entry older than ``age_cap`` is
+offered before any row hit.
+
+The arbiter keeps a read or write direction for column commands. A column
+candidate of the other direction that has aged masks the column candidates of
+the current direction until it issues, so that a steady stream of reads cannot
+hold off a write indefinitely, and the reverse. After a turn, the new direction
+keeps the bus for ``age_cap`` cycles before it can be turned again, to avoid
+paying tWTR or tRTW on every line when both directions have aged.
 
 Throughput
 ----------
@@ -558,10 +564,41 @@ parameters, every bank's refresh interval and the data of every read. The bank
 queue ordering and the per-port return order are also model-checked, as
 described at the end of this section.
 
+The testbench runs are selected with ``+test=NAME`` and listed in the
+following table. Each ends with ``BENCH PASS`` or ``BENCH FAIL``, and every run
+also applies the device model's checks and the reference model's data check.
+
+==============  ==============================================================
+Test            Traffic and what it shows
+==============  ==============================================================
+``workload``    sustained row-hit reads from all four ports with refresh
+                running, then mixed writes and reads to the same rows
+``random``      mixed random traffic on every port with every burst type,
+                size and strobe pattern
+``reset_ctl``   controller reset alone in mid-traffic, APB accesses during
+                it, and a read in the first cycle after the ready outputs rise
+``reset_apb``   APB reset alone in mid-traffic, and an APB access in the
+                first cycle after it ends
+``finding1``    REFpb followed at once by ready ACTs to other banks
+``finding2``    AW and AR to one line, with W held until R returns
+``finding3``    a row miss then a row hit on one port with two IDs, with the
+                R latency bound checked on every beat
+``finding9``    controller reset with an idle bank holding an open row
+``finding10``   four ports hammering one row of bank 0 while refresh falls due
+``finding11``   illegal 256-beat bursts, then legal traffic on the same port
+``starve``      one write waiting in one bank while reads stream to two
+                others, and the reverse
+==============  ==============================================================
+
 The workload run prints ``FIGURE line_cycles N``, the ctl_clk cycles per
-64-byte line over a window of at least 512 lines of sustained row-hit reads
-from all four ports, with refresh running. The limit is 8.0. Its activity is
-also used for the power and IR-drop analysis.
+64-byte line over a window of 512 lines of sustained row-hit reads from all
+four ports, with refresh running. The limit is 8.0. Its activity is also used
+for the power and IR-drop analysis.
+
+Besides the testbench, the project's own scripts run a scan shift simulation
+through every chain, a four-state simulation in which no control output is
+unknown after reset, and the netlist check of the divider phase over 16
+resets.
 
 No run has been recorded yet. Every figure in this document rests on the
 estimates and Liberty checks above, and none is a measured result.
