@@ -381,35 +381,39 @@ and the APB registers and the reset logic on the west edge near their pins.
 
 The eight macros sit in the middle band in two clusters, the write buffer west
 of centre and the read buffer east of centre. The macro pins are on one edge,
-on M4, so every macro is placed with R0 or MY to face its logic. In each
-cluster the two 256x128 macros face each other across a channel that holds
-the SEC-DED and buffer logic. Each 256x32 macro stands outside the 256x128
-macro of the same bank with its pins toward the channel, and its nets cross the
-256x128 macro on M5 to M7. The bank machines and the arbiter sit between the
-clusters, where the arbiter's fan-out to the eight bank machines is shortest.
-The dividers sit at the centre of the clock sinks, fed by a buffered ck_root
-trunk from the south pin.
+on M4 (the west edge in R0), so every macro is placed with R0 or MY to face its
+logic. Within a cluster, each SRAM bank has its own channel, with the 256x128
+macro on the outer side and the 256x32 macro on the inner side, both with their
+pins toward the channel. The channel holds that bank's SEC-DED and buffer
+logic. The two 256x32 macros of a cluster stand back to back at its middle.
+The bank machines and the arbiter sit at the centre of the block, between the
+clusters and in the north and south bands next to them, where the arbiter's
+fan-out to the eight bank machines is shortest. The dividers sit at the centre
+of the clock sinks, fed by a buffered ck_root trunk from the south pin.
 
-The widths of the macro band from west to east are given in the following
-table. The figures are planning values, and the floorplan script sets the
+The widths across the macro band are given in the following table, from west
+to east. The figures are planning values, and the floorplan script sets the
 final coordinates.
 
-===============================================  ==========
-Part                                             Width (um)
-===============================================  ==========
-West margin                                      6
-Write cluster: 256x32, halo, 256x128, channel,   68
-256x128, halo, 256x32 (8.36 + 2 + 16.72 + 14 +
-16.72 + 2 + 8.36)
-Bank machines and arbiter                        60
-Read cluster, as the write cluster               68
-East margin                                      6
-Total                                            208
-===============================================  ==========
+=====================================================  ==========
+Part                                                   Width (um)
+=====================================================  ==========
+West margin                                            6
+Write cluster: 256x128, channel, 256x32, gap, 256x32,  82.2
+channel, 256x128 (16.72 + 14 + 8.36 + 4 + 8.36 + 14 +
+16.72)
+Centre column, bank machines and arbiter               31.6
+Read cluster, as the write cluster                     82.2
+East margin                                            6
+Total                                                  208
+=====================================================  ==========
 
-The macros are 84 um tall. With 2 um halos the macro band takes 88 um of the
-130 um height, which leaves about 24 um for the AXI band in the north and
-18 um for the DFI band in the south.
+A channel of 14 um leaves rows of 10 um inside the 2 um halos. Wider channels
+close the centre column, and two clusters with 20 um channels (94.2 um each)
+leave less than 20 um for the column and both margins together. The macros
+are 84 um tall. With 2 um halos the macro band takes 88 um of the 130 um
+height. It is placed a little south of the middle, because the four AXI ports
+in the north band hold more logic than the DFI adapter in the south band.
 
 Pins
 ----
