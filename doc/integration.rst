@@ -108,8 +108,8 @@ Routing and power
 =================
 
 The block routes signals on M1 to M7. A third of the M7 tracks is left free
-for the SoC's routes over the block, as eight vertical bands of about 8.7 um at
-a pitch of 26 um. The block's abstract shows these bands as open and the rest
+for the SoC's routes over the block, as twelve vertical bands over the full
+height, each about 5.9 um wide at a pitch of about 17.7 um. The block's abstract shows these bands as open and the rest
 of M7 as blocked. M8 and M9 carry only the block's power mesh.
 
 The supply pins (VDD and VSS) are on M9, on the mesh, where the SoC grid lands

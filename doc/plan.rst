@@ -466,21 +466,35 @@ Routing layers
 --------------
 
 Signals route on M1 to M7. A third of the M7 tracks is reserved for the SoC's
-routes over the block, as routing blockages in evenly spaced vertical bands.
-With 3250 M7 tracks (0.064 um pitch) across 208 um, eight bands of 8.7 um
-(136 tracks each) at a pitch of 26 um reserve 1088 tracks. The bands are
-vertical, so the north-south buses keep M3, M5 and two thirds of M7, and the
-east-west signals keep M2, M4 and M6. M8 and M9 carry only power.
+routes over the block, as routing blockages in twelve evenly spaced vertical
+bands over the full height. The die is about 212 um wide (the core and a
+2.16 um margin on each side), which holds about 3,320 M7 tracks at a pitch of
+0.064 um. Each band is a third of its 17.7 um period, 5.9 um or 92 tracks, and
+the twelve bands reserve about 1,100 tracks. The bands are vertical, so the
+north-south buses keep M3, M5 and two thirds of M7, and the east-west signals
+keep M2, M4 and M6. M8 and M9 carry only power.
 
 Power grid
 ----------
 
 The grid has followpin rails on M1 and M2 along the cell rows, straps on M5 and
-M6, and a mesh on M8 and M9. The M5 and M6 straps also cross the macros and
-connect their M4 supply pins. The block's supply pins are on M9, where the SoC
-grid lands on them. Static IR drop is limited to 3% on each rail with
-3.5 mW per 256x128 macro and 1.2 mW per 256x32 macro (18.8 mW for the eight
-macros). The standard-cell power for the analysis is taken from the activity of
+M6, and a mesh on M8 and M9, as the following table gives. The M5 and M6 straps
+also cross the macros and connect their M4 supply pins. The block's supply pins
+are on M9, where the SoC grid lands on them.
+
+=====  ==========  ===========  ==========  ===================================
+Layer  Width (um)  Pitch (um)   Direction   Share of the layer's tracks
+=====  ==========  ===========  ==========  ===================================
+M1     0.018       0.54         rails       one rail a row edge
+M2     0.018       0.54         rails       one rail a row edge
+M5     0.12        5.4          vertical    about 6% (a VDD and VSS pair)
+M6     0.288       5.4          horizontal  about 12% (a VDD and VSS pair)
+M8     1.6         21.6         horizontal  mesh
+M9     1.6         21.6         vertical    mesh and supply pins
+=====  ==========  ===========  ==========  ===================================
+
+Static IR drop is limited to 3% on each rail with 3.5 mW per 256x128 macro and
+1.2 mW per 256x32 macro (18.8 mW for the eight macros). The standard-cell power for the analysis is taken from the activity of
 the workload run.
 
 Clock tree and insertion budget
