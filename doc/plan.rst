@@ -17,7 +17,7 @@ writes from four AXI4 slave ports, splits them into 64-byte line requests,
 queues them in eight bank machines that reorder for open-row hits, and drives
 one x16 LPDDR4-3600 device through a DFI 1:4 PHY. It is implemented on ASAP7 as
 one flat level (top module ``ddrc``) of about 50,000 placed instances and eight
-SRAM macros, and closes at 900 MHz at the SS corner (0.63 V, 100 C).
+SRAM macros, with a target of 900 MHz at the SS corner (0.63 V, 100 C).
 
 A flat level is used because the arbiter's one-cycle pick-and-update loop fans
 out to all eight bank machines. Any partition boundary would cut the most
@@ -84,8 +84,8 @@ Clocks
 ------
 
 All device-side clocks are derived from ``ck_root``, which comes from the DDR
-PLL and drives only the dividers and the reset sequencer. The clocks of both
-modes are given in the following table.
+PLL and in function mode drives only the dividers and the reset sequencer. The
+clocks of both modes are given in the following table.
 
 =========  ==============================  ===========  ========================  =============
 Clock      Source                          Period (ps)  Shift mode                Uncertainty
@@ -170,8 +170,8 @@ Each bank machine offers one registered candidate with a ready bit computed a
 cycle ahead from its registered timers and the column slot rule. The refresh
 scheduler is the ninth candidate. In each cycle the arbiter masks the ready
 bits with a decode of its last issued command register as the following table
-gives, picks the oldest eligible candidate and updates the channel and bank
-timers, all within one ctl_clk cycle.
+gives, picks the eligible candidate of highest rank and updates the channel and
+bank timers, all within one ctl_clk cycle.
 
 ==============================  ==============================================
 Last issued command             Candidates masked in the next cycle
@@ -293,10 +293,11 @@ ctl_clk edge     Step
 ===============  ===========================================================
 
 The SRAM output register at edge 4 is needed because the decode after the
-macro is estimated at about 1019 ps in RVT against about 1058 ps available. The two
-chunks of one BL16 arrive two cycles apart and alternate between the two SRAM
-banks (bank = chunk bit 0), so a line's fills never meet its own beat reads on
-one macro. The bound is checked by a testbench assertion on every R beat.
+macro is estimated at about 1019 ps in RVT against about 1058 ps available.
+The two chunks of one BL16 arrive two cycles apart and alternate between the
+two SRAM banks (bank = chunk bit 0), so a line's fills never meet its own beat
+reads on one macro. The testbench checks the bound on every R beat of the
+``finding3`` test.
 
 Area and outline
 ================
@@ -363,10 +364,11 @@ Outline
 -------
 
 An outline near 1.6:1 with an area of 26,000 um\ :sup:`2` is 204 x 127.5 um.
-It is rounded up to a core of about 208 x 130 um (27,040 um\ :sup:`2`, 50%
-utilization) so that the macro band, with its halos, leaves a full band of rows
-for the AXI ports above it and the DFI adapter below it. The long edges face
-north and south.
+The floorplan figures below use a core of about 208 x 130 um
+(27,040 um\ :sup:`2`), which keeps a margin over the estimate. The flow sets
+the core from the synthesized area at 52% utilization and a height of 0.625
+times the width, with the long edges north and south, and a die margin of
+2.16 um on each side.
 
 Floorplan
 =========
@@ -457,9 +459,10 @@ South  321   1.54         0.648       13.5 (M5)          15%
 West   118   0.91         1.10        22.9 (M4)          9%
 =====  ====  ===========  ==========  =================  ==================
 
-The north edge is the dense one. Each port gets a quarter of it (52 um for 402
-pins), and pins are placed on every second M5 track, which leaves a free track
-beside every pin for its via. The ports' W and R data buses are then routed
+The north edge is the dense one. Each port gets a quarter of it less 1 um at
+each end (about 51 um for 402 pins), with ``ctl_clk_out`` at the middle
+between ports 1 and 2. Pins are placed on every second M5 track, which leaves a
+free track beside every pin for its via. The ports' W and R data buses are then routed
 south to the buffer clusters on M3, M5 and the free part of M7.
 
 Routing layers
@@ -494,8 +497,8 @@ M9     1.6         21.6         vertical    mesh and supply pins
 =====  ==========  ===========  ==========  ===================================
 
 Static IR drop is limited to 3% on each rail with 3.5 mW per 256x128 macro and
-1.2 mW per 256x32 macro (18.8 mW for the eight macros). The standard-cell power for the analysis is taken from the activity of
-the workload run.
+1.2 mW per 256x32 macro (18.8 mW for the eight macros). The standard-cell
+power for the analysis is taken from the activity of the workload run.
 
 Clock tree and insertion budget
 ===============================
@@ -527,8 +530,8 @@ Tree buffers and wire to the farthest sink      215          36 per level for BU
 Total                                           420
 ==============================================  ===========  ======================================
 
-In RVT the divider flop alone takes 103 ps at 4 fF, so the
-budget holds only with SLVT on the clock path. The sinks on the ungated
+In RVT the divider flop alone takes 103 ps at 4 fF, so the budget holds only
+with SLVT on the clock path. The sinks on the ungated
 ctl_clk see a tree buffer in place of the gate. A trial tree on the first
 floorplan proves the budget before the outline is locked.
 
