@@ -41,13 +41,23 @@ rumur for the protocol models.
 
 ## Running
 
-| Command       | Result                                                          |
-|---------------|-----------------------------------------------------------------|
-| `make`        | synthesis, floorplan, placement, clock tree and routing to GDS, and the hand-off views |
-| `make signoff`| the full build from a clean checkout, then the `signoff` command and the project's own checks |
-| `make model`  | the protocol models of the bank queue and the return order      |
+The main targets of the Makefile are given in the following table. Each layout
+target runs the stages before it.
 
-Build results go to `build/`, which is not part of the repository.
+| Command           | Result                                                             |
+|-------------------|--------------------------------------------------------------------|
+| `make synth`      | synthesis of the RTL with the functional constraints               |
+| `make final`      | floorplan, placement, clock tree, routing and the final GDS and DEF |
+| `make views`      | the abstract views handed to the SoC                               |
+| `make signoff`    | the routed block, then the `signoff` command on it                 |
+| `make early`      | the early sign-off run on the placed DEF                           |
+| `make ci-flow`    | synthesis through global placement, with the flow's own checks     |
+| `make model`      | the protocol models of the bank queue and the return order         |
+| `make sim`        | the testbench                                                      |
+
+`QUEUE_DEPTH` (default 8) and `NUM_CORES` (default 8) can be set on the make
+command line. Build results go to `build/`, which is not part of the
+repository.
 
 ## Documents
 
