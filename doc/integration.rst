@@ -75,7 +75,7 @@ The recommended bring-up order is the following.
    used by the initialization.
 #. Release ``rst_n``. The controller initializes the PHY and the device, which
    takes about 2.2 ms with the default values.
-#. Poll CONTROLLER bit 1 (device ready). The AXI ready outputs rise at the same
+#. Poll CONTROLLER bit 0 (device ready). The AXI ready outputs rise at the same
    time, and traffic may start.
 
 A controller reset during traffic drops the transactions in flight and

@@ -394,8 +394,8 @@ Offset  Name        Access   Reset        Fields
                                           reads as 0
 0x080   STATUS      RO       0x00000000   [0] controller in reset,
                                           [1] configuration copy pending
-0x084   CONTROLLER  RO       0x00000000   [0] initialization busy, [1] device
-                                          ready, [4] MRW pending, [5] ZQ
+0x084   CONTROLLER  RO       0x00000000   [0] device ready, [1] initialization
+                                          busy, [4] MRW pending, [5] ZQ
                                           pending, [11:8] refreshes postponed
 0x088   ECC         RO       0x00000000   [15:0] corrected errors,
                                           [31:16] uncorrected errors
@@ -481,7 +481,7 @@ following holds.
 
 After the reset sequence, the controller runs the full initialization of the
 DFI and the device. Device contents are not kept, because the device is reset
-too. AXI ready outputs stay 0 until the device is ready (CONTROLLER bit 1), and
+too. AXI ready outputs stay 0 until the device is ready (CONTROLLER bit 0), and
 only initialization commands reach the device before then. An AXI access
 presented in the first cycle after the ready outputs rise is accepted as
 normal.
