@@ -216,6 +216,16 @@ lines become free, and the port holds WREADY or stops splitting meanwhile. A
 port keeps taking requests while the other ports stall, except where they
 share a full bank queue.
 
+Buffer errors
+-------------
+
+Every 16-byte chunk is held in the buffers as two (72,64) SEC-DED codewords. A
+single-bit error is corrected on the way out and counted in the ECC register.
+A double-bit error in the read buffer gives SLVERR on that R beat. A double-bit
+error in the write buffer is counted, and the chunk is written to the device as
+stored, because its B response has already been sent. Byte enables are not
+covered by the code.
+
 Error responses
 ---------------
 
