@@ -31,15 +31,15 @@ Ports
 The interfaces are summarized in the following table, with their clocks and
 budgets. The signals of each are listed after it.
 
-==============  ======  =========  ============  =============  =======
-Interface       Edge    Clock      Input budget  Output budget  Bits
-==============  ======  =========  ============  =============  =======
-AXI4 x4         north   ctl_clk    500 ps        530 ps         4 x 402
-DFI 1:4         south   dfi_clk    780 ps        890 ps         319
-APB3            west    apb_clk    5 ns          5 ns           81
-Scan (shift)    west    ck_root    1.5 ns        1.5 ns         32
-Clocks, resets  all     none       none          none           8
-==============  ======  =========  ============  =============  =======
+=========================  =====  =======  ============  =============  =======
+Interface                  Edge   Clock    Input budget  Output budget  Bits
+=========================  =====  =======  ============  =============  =======
+AXI4 x4                    north  ctl_clk  500 ps        530 ps         4 x 402
+DFI 1:4                    south  dfi_clk  780 ps        890 ps         319
+APB3                       west   apb_clk  5 ns          5 ns           81
+Scan (shift)               west   ck_root  1.5 ns        1.5 ns         32
+Clocks, resets, test mode  all    none     none          none           8
+=========================  =====  =======  ============  =============  =======
 
 AXI ports
 ---------
