@@ -141,3 +141,8 @@ set_max_delay $apb_bound -ignore_clock_latency -from [get_clocks apb_clk] -to [g
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks ctl_clk]
 set_max_delay $apb_bound -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks apb_clk]
+
+# The controller reset state leaves the ck_root sequencer and enters an APB
+# synchronizer, with the same bound.
+set_max_delay $apb_bound -ignore_clock_latency -from [get_clocks ck_root] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks ck_root] -to [get_clocks apb_clk]
