@@ -1,0 +1,123 @@
+# =============================================================================
+# Makefile  build and check targets of the ddrc block
+# =============================================================================
+
+QUEUE_DEPTH ?= 4
+NUM_CORES   ?= 8
+FLOW_HOME   ?= /opt/orfs/flow
+
+export NUM_CORES
+
+RTL_FILES := rtl/ddrc_pkg.sv $(filter-out rtl/ddrc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_SDC := constraints/ddrc_func.sdc
+
+BUILD   := $(CURDIR)/build/ddrc
+RESULTS := $(BUILD)/results/asap7/ddrc/base
+REPORTS := $(BUILD)/reports/asap7/ddrc/base
+LOGS    := $(BUILD)/logs/asap7/ddrc/base
+
+include tools/tools.mk
+
+# -----------------------------------------------------------------------------
+# Layout flow
+# -----------------------------------------------------------------------------
+
+# The platform list, then every flop without a scan twin, asynchronous flops
+# and latches. It is given on the command line because the platform sets it.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                   DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHL* DLL*
+
+# The netlist comes from our own synthesis, so the stock synthesis step is
+# held back with -o on its two results.
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
+       FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+       -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth floorplan place cts route final gds views signoff early ci-flow \
+        check-floorplan eqcheck model sim clean
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+$(RESULTS)/1_2_yosys.v: $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT)
+	mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	rm -f $(REPORTS)/synth_record.json
+	$(call synthesize,$@,$(REPORTS),) > $(LOGS)/1_2_synth.log 2>&1 || (tail -20 $(LOGS)/1_2_synth.log; exit 1)
+	grep -E "FLOW-04[0-6]" $(LOGS)/1_2_synth.log
+	cp $(SYNTH_SDC) $(RESULTS)/1_2_yosys.sdc
+
+$(RESULTS)/1_2_yosys.sdc: $(RESULTS)/1_2_yosys.v
+
+synth: $(RESULTS)/1_2_yosys.v
+	$(FLOW) synth
+
+# -----------------------------------------------------------------------------
+# Layout stages
+# -----------------------------------------------------------------------------
+
+floorplan: synth
+	$(FLOW) floorplan
+
+place: floorplan
+	$(FLOW) place
+
+cts: place
+	$(FLOW) cts
+
+route: cts
+	$(FLOW) route
+
+final: route
+	$(FLOW) finish
+	DB_IN=$(RESULTS)/6_final.odb DEF_OUT=$(RESULTS)/6_final.def $(OPENROAD_EXE) -no_init -exit flow/write_def.tcl
+
+gds: final
+
+views: final
+	$(FLOW) generate_abstract
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+signoff: final
+	signoff run signoff/ddrc.toml
+
+$(BUILD)/placed.def: $(RESULTS)/3_3_place_gp.odb
+	DB_IN=$< DEF_OUT=$@ $(OPENROAD_EXE) -no_init -exit flow/write_def.tcl
+
+early: $(BUILD)/placed.def
+	signoff run signoff/ddrc.toml --early $(BUILD)/placed.def
+
+# -----------------------------------------------------------------------------
+# CI: synthesis through global placement, then the flow's own checks
+# -----------------------------------------------------------------------------
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/1_2_yosys.v
+	$(FLOW) synth
+	$(FLOW) $@
+
+# A constraint that matches nothing is only a warning of the timer, so the
+# log is searched for those.
+ci-flow: $(RESULTS)/3_3_place_gp.odb
+	DB_IN=$< SDC_IN=$(CURDIR)/$(SYNTH_SDC) $(OPENROAD_EXE) -no_init -exit flow/ci_checks.tcl \
+	    > $(LOGS)/ci_checks.log 2>&1; status=$$?; tail -5 $(LOGS)/ci_checks.log; \
+	    if grep -E "WARNING STA-[0-9]+\].*(not found|does nothing|is empty)" $(LOGS)/ci_checks.log; then \
+	        echo "CI-FLOW FAIL constraints that match nothing"; exit 1; fi; \
+	    exit $$status
+
+check-floorplan: $(BUILD)/placed.def
+	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --config flow/config.mk \
+	    --chains $(REPORTS)/scan_chains.txt
+
+# -----------------------------------------------------------------------------
+# Other engineers' targets
+# -----------------------------------------------------------------------------
+
+-include model/model.mk
+-include tools/sim.mk
+
+clean:
+	rm -rf $(BUILD)
