@@ -68,16 +68,16 @@ module apb_registers
     t_ras:             8'd38,
     t_rrd:             8'd9,
     t_faw:             8'd36,
-    t_wtr:             8'd16,
-    t_rtw:             8'd12,
+    t_wtr:             8'd22,
+    t_rtw:             8'd17,
     t_ccd:             8'd4,
     t_ccdmw:           8'd16,
-    t_rtp:             8'd4,
-    t_wtp:             8'd24,
+    t_rtp:             8'd7,
+    t_wtp:             8'd29,
     t_ppd:             8'd2,
     t_rfcpb:           8'd126,
     t_pbr2pbr:         8'd81,
-    t_mrw:             8'd5,
+    t_mrw:             8'd13,
     t_zqlat:           8'd27,
     t_refipb:          16'd439,
     t_zqcal:           16'd900,
@@ -153,6 +153,7 @@ module apb_registers
   access_state_t access_state;
   logic          config_request_q;
   logic          reload_pending;
+  logic          reload_copy_q;
   logic          handshake_idle;
   logic          access_start;
   logic          reload_start;
@@ -208,6 +209,7 @@ module apb_registers
       pslverr          <= 1'b0;
       config_request_q <= 1'b0;
       reload_pending   <= 1'b1;
+      reload_copy_q    <= 1'b1;
       wait_maintenance <= 1'b0;
     end else begin
       pready  <= 1'b0;
@@ -216,11 +218,14 @@ module apb_registers
       if (in_reset) begin
         config_request_q <= 1'b0;
         reload_pending   <= 1'b1;
+        reload_copy_q    <= 1'b1;
       end else if (reload_start) begin
         config_request_q <= ~config_request_q;
         reload_pending   <= 1'b0;
+        reload_copy_q    <= 1'b1;
       end else if (access_start && pwrite && !write_error && needs_handshake) begin
         config_request_q <= ~config_request_q;
+        reload_copy_q    <= 1'b0;
       end
 
       case (access_state)
@@ -436,12 +441,12 @@ module apb_registers
     .q     (config_request)
   );
 
-  // The first copy after a reset only adopts the request sequence bits, so a
-  // reload never repeats an old maintenance request. A new request waits
+  // The first copy after either reset only adopts the request sequence bits,
+  // so a reload never repeats an old maintenance request. A new request waits
   // while the previous one of its kind is still pending.
   assign copy_due    = (config_request != config_ack_q);
-  assign mrw_new     = config_valid & (apb_mrw_sequence != mrw_sequence_q);
-  assign zq_new      = config_valid & (apb_zq_sequence != zq_sequence_q);
+  assign mrw_new     = config_valid & ~reload_copy_q & (apb_mrw_sequence != mrw_sequence_q);
+  assign zq_new      = config_valid & ~reload_copy_q & (apb_zq_sequence != zq_sequence_q);
   assign copy_enable = copy_due & ~(mrw_new & mrw_request) & ~(zq_new & zq_request);
 
   always_ff @(posedge clk) begin

@@ -17,7 +17,7 @@ package ddrc_pkg;
   localparam int LINE_ID_BITS   = 7;   // {port, slot}
   localparam int BEATS_PER_LINE = 4;   // 16-byte beats in a 64-byte line
   localparam int CANDIDATES     = BANKS + 1;
-  localparam int STAMP_BITS     = 10;  // arrival stamp for oldest-first order
+  localparam int STAMP_BITS     = 12;  // arrival stamp for oldest-first order
 
   // ---------------------------------------------------------------------------
   // Address map of a 64-byte line (AXI byte address)
