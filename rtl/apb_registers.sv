@@ -81,7 +81,7 @@ module apb_registers
     t_zqlat:           8'd27,
     t_refipb:          16'd439,
     t_zqcal:           16'd900,
-    zq_interval:       16'd2,
+    zq_interval:       16'd65535,
     age_cap:           8'd48,
     wr_lat:            4'd4,
     rd_en_lat:         4'd8,
