@@ -85,7 +85,7 @@ views: final
 signoff: final
 	signoff run signoff/ddrc.toml
 
-$(BUILD)/placed.def: $(RESULTS)/3_3_place_gp.odb
+$(BUILD)/placed.def: $(RESULTS)/3_place.odb
 	DB_IN=$< DEF_OUT=$@ $(OPENROAD_EXE) -no_init -exit flow/write_def.tcl
 
 early: $(BUILD)/placed.def
@@ -95,13 +95,15 @@ early: $(BUILD)/placed.def
 # CI: synthesis through global placement, then the flow's own checks
 # -----------------------------------------------------------------------------
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/1_2_yosys.v
+# Placement runs on to legal positions (repair and detailed placement take
+# under a minute), so the halo and tap checks see real rows.
+$(RESULTS)/3_place.odb: $(RESULTS)/1_2_yosys.v
 	$(FLOW) synth
-	$(FLOW) $@
+	$(FLOW) place
 
 # A constraint that matches nothing is only a warning of the timer, so the
 # log is searched for those.
-ci-flow: $(RESULTS)/3_3_place_gp.odb
+ci-flow: $(RESULTS)/3_place.odb
 	DB_IN=$< SDC_IN=$(CURDIR)/$(SYNTH_SDC) $(OPENROAD_EXE) -no_init -exit flow/ci_checks.tcl \
 	    > $(LOGS)/ci_checks.log 2>&1; status=$$?; tail -5 $(LOGS)/ci_checks.log; \
 	    if grep -E "WARNING STA-[0-9]+\].*(not found|does nothing|is empty)" $(LOGS)/ci_checks.log; then \

@@ -1,0 +1,5 @@
+run,date_utc,queue_depth,stage,synth_cells,synth_registers,placed_instances,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,drc,record
+first-placement-q8,2026-12-20,8,placement (ideal clocks),89794,19501,105852,21849,58,-0.8,-1.4,16.2,not routed,not routed,placement-first.rst
+placement-q4,2026-12-20,4,placement (ideal clocks),81548,18229,96486,20626,58,-24.9,-54.9,21.2,not routed,not routed,placement-first.rst
+placement-q4-keepout,2026-12-20,4,placement (ideal clocks),81548,18229,96507,20620,58,-13.8,-106.4,19.0,not routed,not routed,placement-first.rst
+trial-tree-q4,2026-12-20,4,clock tree (trial),81548,18229,see record,see record,see record,see record,see record,see record,not routed,not routed,trial-tree.rst
