@@ -26,9 +26,32 @@ set failures {}
 # warnings from this run's log.
 read_sdc $::env(SDC_IN)
 
+# check_setup also lists the forwarded clock ports and the first synchronizer
+# stages behind the reset pins, which set_max_delay bounds. An endpoint with a
+# timed path or a clock defined on it is kept out of the count.
+set clock_sources {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_sources [get_full_name $source]
+    }
+}
 with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
-if {[regexp {There are ([0-9]+) unconstrained endpoints} $text -> count]} {
-    lappend failures "$count unconstrained endpoints"
+set open_endpoints {}
+if {[regexp {There are [0-9]+ unconstrained endpoints\.\n((?:  \S+\n?)*)} $text -> listed]} {
+    foreach name [split [string trim $listed] \n] {
+        set name [string trim $name]
+        if {$name in $clock_sources} {
+            continue
+        }
+        set object [expr {[string first / $name] >= 0 ? [get_pins $name] : [get_ports $name]}]
+        if {[llength [find_timing_paths -to $object -path_delay max]]} {
+            continue
+        }
+        lappend open_endpoints $name
+    }
+}
+if {[llength $open_endpoints]} {
+    lappend failures "[llength $open_endpoints] unconstrained endpoints, such as [lindex $open_endpoints 0]"
 }
 
 # -----------------------------------------------------------------------------

@@ -102,5 +102,15 @@ for signal pins before that was corrected), and on a copy of the placed DEF
 with ``axi0_awid[0]`` moved to the south edge and the west data macro of the
 write buffer turned from FN to N, where it named both faults.
 
+The checks of ``make ci-flow`` (``flow/ci_checks.tcl``) pass on the last
+placement. They were seen to fail on two edited copies of the functional
+SDC: one whose dfi_clk definition names a missing pin (the script stops at
+the SDC error, and the timer's "not found" warning is in the log), and one
+without the AXI output delays ("600 unconstrained endpoints, such as
+axi0_arready"). The check first counted the forwarded clock ports and the
+two reset synchronizer inputs as unconstrained, which sign-off does not. It
+now leaves out endpoints with a clock defined on them or a path bounded by
+set_max_delay.
+
 Not run: global routing (overflow), detailed routing and DRC, timing at the
 fast corner, and equivalence of the placed netlist.
