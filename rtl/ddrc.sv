@@ -5,7 +5,7 @@
 module ddrc
   import ddrc_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 4
 ) (
   // AXI port 0
   input  logic [5:0]   axi0_awid,
