@@ -26,3 +26,13 @@ export OPENROAD_EXE := $(shell command -v laypnr)
 
 EQ_TOOL     := eqcheck
 EQ_REF_TOOL := gatesyn
+
+# -----------------------------------------------------------------------------
+# Presence of the four tools
+# -----------------------------------------------------------------------------
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	    command -v $$tool > /dev/null || { echo "required tool not found: $$tool"; exit 1; }; \
+	done
+	@echo "tools present: gatesyn laypnr poppy eqcheck"
