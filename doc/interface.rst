@@ -396,14 +396,14 @@ Offset  Name        Access   Reset        Fields
 ======  ==========  =======  ===========  =======================================
 0x000   TIMING0     RW       0x09261111   [7:0] t_rcd, [15:8] t_rp,
                                           [23:16] t_ras, [31:24] t_rrd
-0x004   TIMING1     RW       0x040C1024   [7:0] t_faw, [15:8] t_wtr,
+0x004   TIMING1     RW       0x04111624   [7:0] t_faw, [15:8] t_wtr,
                                           [23:16] t_rtw, [31:24] t_ccd
-0x008   TIMING2     RW       0x02180410   [7:0] t_ccdmw, [15:8] t_rtp,
+0x008   TIMING2     RW       0x021D0710   [7:0] t_ccdmw, [15:8] t_rtp,
                                           [23:16] t_wtp, [31:24] t_ppd
-0x00C   TIMING3     RW       0x1B05517E   [7:0] t_rfcpb, [15:8] t_pbr2pbr,
+0x00C   TIMING3     RW       0x1B0D517E   [7:0] t_rfcpb, [15:8] t_pbr2pbr,
                                           [23:16] t_mrw, [31:24] t_zqlat
 0x010   REFRESH     RW       0x038401B7   [15:0] t_refipb, [31:16] t_zqcal
-0x014   ZQ_AGE      RW       0x00300002   [15:0] zq_interval, [23:16] age_cap
+0x014   ZQ_AGE      RW       0x0030FFFF   [15:0] zq_interval, [23:16] age_cap
 0x018   LATENCY     RW       0x00000804   [3:0] wr_lat, [11:8] rd_en_lat
 0x01C   INIT0       RW       0x06DE00B0   [15:0] init_reset_cycles,
                                           [31:16] init_cke_cycles
@@ -448,20 +448,20 @@ t_rp             bank      PRE to ACT or REFpb                                 1
 t_ras            bank      ACT to PRE                                          38
 t_rrd            channel   ACT to ACT, REFpb to ACT, ACT to REFpb              9
 t_faw            channel   window holding at most four ACT or REFpb            36
-t_wtr            channel   write command to read command                       16
-t_rtw            channel   read command to write command                       12
+t_wtr            channel   write command to read command                       22
+t_rtw            channel   read command to write command                       17
 t_ccd            channel   column command to column command                    4
 t_ccdmw          bank      MWR to MWR                                          16
-t_rtp            bank      RD to PRE                                           4
-t_wtp            bank      write to PRE (WL + BL/2 + 1 + tWR)                  24
+t_rtp            bank      RD to PRE                                           7
+t_wtp            bank      write to PRE (WL + BL/2 + 1 + tWR)                  29
 t_ppd            channel   PRE or PREA to PRE or PREA                          2
 t_rfcpb          bank      REFpb to ACT                                        126
 t_pbr2pbr        channel   REFpb to REFpb                                      81
-t_mrw            channel   MRW to any command                                  5
+t_mrw            channel   MRW to any command                                  13
 t_zqlat          channel   ZQCAL LATCH to any command                          27
 t_refipb         refresh   interval between per-bank refreshes                 439
 t_zqcal          refresh   ZQCAL START to ZQCAL LATCH                          900
-zq_interval      refresh   ZQ calibration interval, in 1024 cycles             2
+zq_interval      refresh   ZQ calibration interval, in 1024 cycles             65535
 age_cap          queue     age after which an entry is served first            48
 wr_lat           DFI       WR-1 to ``dfi_wrdata_en``, in dfi_clk cycles        4
 rd_en_lat        DFI       RD-1 to ``dfi_rddata_en``, in dfi_clk cycles        8

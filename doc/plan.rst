@@ -263,12 +263,11 @@ up in 8 x 81 = 648 cycles at the tpbR2pbR spacing.
 
 ZQ calibration is a ZQCAL START, then a ZQCAL LATCH 900 cycles later. Commands
 continue during the calibration, but no command may follow the latch for 27
-cycles. At the default interval of 2 x 1024 = 2048 cycles each latch closes
-the command bus for 1.3% of the time, which costs about 3.4 line periods. A
-512-line window (4096 cycles) that contains a latch cannot reach 8.0 cycles
-per line, so the throughput measurement must be made either with a longer ZQ
-interval programmed over APB or over a window free of ZQ latches, and the run
-record must say which.
+cycles. The default interval is 65,535 x 1024 cycles (about 75 ms), so a
+latch closes the command bus for a negligible share of the time. A short
+interval costs throughput: at 2048 cycles each latch would close the bus for
+1.3% of the time, and a 512-line window (4096 cycles) holding a latch could not
+reach 8.0 cycles per line.
 
 Read return pipeline
 --------------------
