@@ -424,13 +424,21 @@ module apb_registers
   // ---------------------------------------------------------------------------
   // Configuration copy
   // ---------------------------------------------------------------------------
-  logic config_request;
-  logic copy_due;
-  logic copy_enable;
-  logic mrw_new;
-  logic zq_new;
-  logic mrw_sequence_q;
-  logic zq_sequence_q;
+  logic       config_request;
+  logic       copy_due;
+  logic       copy_taken_q;
+  logic       copy_decide;
+  logic       copy_blocked;
+  logic       copy_done;
+  logic       shadow_reload_q;
+  logic       shadow_mrw_sequence_q;
+  logic       shadow_zq_sequence_q;
+  logic [5:0] shadow_mrw_address_q;
+  logic [7:0] shadow_mrw_data_q;
+  logic       mrw_seen_q;
+  logic       zq_seen_q;
+  logic       mrw_new;
+  logic       zq_new;
 
   sync_cell #(
     .WIDTH (1)
@@ -441,43 +449,69 @@ module apb_registers
     .q     (config_request)
   );
 
-  // The first copy after either reset only adopts the request sequence bits,
-  // so a reload never repeats an old maintenance request. A new request waits
-  // while the previous one of its kind is still pending.
-  assign copy_due    = (config_request != config_ack_q);
-  assign mrw_new     = config_valid & ~reload_copy_q & (apb_mrw_sequence != mrw_sequence_q);
-  assign zq_new      = config_valid & ~reload_copy_q & (apb_zq_sequence != zq_sequence_q);
-  assign copy_enable = copy_due & ~(mrw_new & mrw_request) & ~(zq_new & zq_request);
+  assign copy_due = (config_request != config_ack_q);
+
+  // Every register that takes APB-domain data is enabled by the synchronized
+  // request alone. The APB side holds its registers until the acknowledge
+  // returns, so a repeated copy while the decision waits loads the same data.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      timing                <= TIMING_DEFAULT;
+      mr1                   <= MR1_DEFAULT;
+      mr2                   <= MR2_DEFAULT;
+      mr3                   <= MR3_DEFAULT;
+      mr11                  <= MR11_DEFAULT;
+      mr13                  <= MR13_DEFAULT;
+      mr22                  <= MR22_DEFAULT;
+      shadow_mrw_address_q  <= '0;
+      shadow_mrw_data_q     <= '0;
+      shadow_mrw_sequence_q <= 1'b0;
+      shadow_zq_sequence_q  <= 1'b0;
+      shadow_reload_q       <= 1'b1;
+    end else if (copy_due) begin
+      timing                <= apb_timing;
+      mr1                   <= apb_mr1;
+      mr2                   <= apb_mr2;
+      mr3                   <= apb_mr3;
+      mr11                  <= apb_mr11;
+      mr13                  <= apb_mr13;
+      mr22                  <= apb_mr22;
+      shadow_mrw_address_q  <= apb_mrw_address;
+      shadow_mrw_data_q     <= apb_mrw_data;
+      shadow_mrw_sequence_q <= apb_mrw_sequence;
+      shadow_zq_sequence_q  <= apb_zq_sequence;
+      shadow_reload_q       <= reload_copy_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Request decision
+  // ---------------------------------------------------------------------------
+  // The cycle after a copy decides from ctl_clk flops alone. A reload copy,
+  // made after either reset, only adopts the sequence bits, so it never
+  // repeats an old maintenance request. A new request waits, with the
+  // acknowledge held, while the previous one of its kind is still pending.
+  assign copy_decide  = copy_due & copy_taken_q;
+  assign mrw_new      = ~shadow_reload_q & (shadow_mrw_sequence_q != mrw_seen_q);
+  assign zq_new       = ~shadow_reload_q & (shadow_zq_sequence_q != zq_seen_q);
+  assign copy_blocked = (mrw_new & mrw_request) | (zq_new & zq_request);
+  assign copy_done    = copy_decide & ~copy_blocked;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      timing         <= TIMING_DEFAULT;
-      mr1            <= MR1_DEFAULT;
-      mr2            <= MR2_DEFAULT;
-      mr3            <= MR3_DEFAULT;
-      mr11           <= MR11_DEFAULT;
-      mr13           <= MR13_DEFAULT;
-      mr22           <= MR22_DEFAULT;
-      mrw_address    <= '0;
-      mrw_data       <= '0;
-      mrw_sequence_q <= 1'b0;
-      zq_sequence_q  <= 1'b0;
-      config_ack_q   <= 1'b0;
-      config_valid   <= 1'b0;
-    end else if (copy_enable) begin
-      timing         <= apb_timing;
-      mr1            <= apb_mr1;
-      mr2            <= apb_mr2;
-      mr3            <= apb_mr3;
-      mr11           <= apb_mr11;
-      mr13           <= apb_mr13;
-      mr22           <= apb_mr22;
-      mrw_address    <= apb_mrw_address;
-      mrw_data       <= apb_mrw_data;
-      mrw_sequence_q <= apb_mrw_sequence;
-      zq_sequence_q  <= apb_zq_sequence;
-      config_ack_q   <= config_request;
-      config_valid   <= 1'b1;
+      copy_taken_q <= 1'b0;
+      config_ack_q <= 1'b0;
+      config_valid <= 1'b0;
+      mrw_seen_q   <= 1'b0;
+      zq_seen_q    <= 1'b0;
+    end else begin
+      copy_taken_q <= copy_due & ~copy_done;
+      if (copy_done) begin
+        config_ack_q <= ~config_ack_q;
+        config_valid <= 1'b1;
+        mrw_seen_q   <= shadow_mrw_sequence_q;
+        zq_seen_q    <= shadow_zq_sequence_q;
+      end
     end
   end
 
@@ -487,14 +521,18 @@ module apb_registers
   always_ff @(posedge clk) begin
     if (reset) begin
       mrw_request <= 1'b0;
+      mrw_address <= '0;
+      mrw_data    <= '0;
       zq_request  <= 1'b0;
     end else begin
-      if (copy_enable && mrw_new) begin
+      if (copy_done && mrw_new) begin
         mrw_request <= 1'b1;
+        mrw_address <= shadow_mrw_address_q;
+        mrw_data    <= shadow_mrw_data_q;
       end else if (mrw_accept) begin
         mrw_request <= 1'b0;
       end
-      if (copy_enable && zq_new) begin
+      if (copy_done && zq_new) begin
         zq_request <= 1'b1;
       end else if (zq_accept) begin
         zq_request <= 1'b0;
