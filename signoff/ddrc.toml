@@ -49,11 +49,77 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["rst_n"]
-modes  = ["func"]
-reason = "controller reset pin, synchronized into ck_root by two flops"
+reason = "controller reset pin, asynchronous, enters a two-flop synchronizer on ck_root"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["apb_presetn"]
-modes  = ["func"]
-reason = "APB reset pin, synchronized into the APB clock by two flops"
+reason = "APB reset pin, asynchronous, enters a two-flop synchronizer on the APB clock"
+
+# ------------------------------------------------------------------------------
+# Controller reset state into the APB domain
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clock_reset.domain_reset_q"]
+reason = "the sequencer's reset state is a level that enters one two-flop synchronizer in the APB domain"
+
+# ------------------------------------------------------------------------------
+# APB configuration copy
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_apb.config_request_q", "u_apb.status_seen_q"]
+gated_by = ["u_clock_reset.ctl_reset_q", "u_clock_reset.domain_reset_q"]
+reason   = "configuration request and status seen toggles enter ctl_clk through two-flop synchronizers, which the ctl_clk domain reset clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.config_ack_q", "u_apb.status_toggle_q"]
+reason = "configuration acknowledge and status toggles enter the APB domain through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.apb_timing", "u_apb.apb_mr*", "u_apb.apb_mrw_address", "u_apb.apb_mrw_data",
+          "u_apb.apb_mrw_sequence", "u_apb.apb_zq_sequence", "u_apb.reload_copy_q"]
+reason = "held by the APB side from the request toggle until the acknowledge returns, and copied only while the synchronized request differs from the acknowledge"
+
+# ------------------------------------------------------------------------------
+# Controller status copy
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.status_snapshot_q"]
+reason = "the snapshot is held until the APB side has seen its toggle, and taken only while the synchronized toggle differs from the seen bit"
+
+# ------------------------------------------------------------------------------
+# Scan outputs
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["u_apb.*"]
+to     = ["scan_out"]
+reason = "chains are stitched by location and can end on an APB-domain flop, while scan_out is timed on ctl_clk. With scan_en held 0 the port carries no function data"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["dfi_cs_p1", "dfi_cs_p3"]
+reason = "commands start only on phases 0 and 2, and the second phase of every command has CS low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi*_araddr[30]", "axi*_araddr[31]", "axi*_awaddr[30]", "axi*_awaddr[31]"]
+reason = "address bits 31 and 30 are not decoded by the address map"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi*_wlast"]
+reason = "each port counts W beats from AWLEN, and WLAST is read only by a bench assertion"
