@@ -107,17 +107,26 @@ set_output_delay {*}$apb_reference -max 5000.0 $apb_outputs
 set_output_delay {*}$apb_reference -min 0.0    $apb_outputs
 
 # -----------------------------------------------------------------------------
-# Scan ports, ctl_clk
+# Scan ports, by the clock of their chain
 # -----------------------------------------------------------------------------
 
-# Scan ports carry no data in this mode. They keep a budget of 30% of the
-# ctl_clk period so that no path from or to them is left untimed.
-set scan_inputs  [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
-set_input_delay  {*}$ctl_reference -max [expr {0.3 * $ctl_period}] $scan_inputs
-set_input_delay  {*}$ctl_reference -min 0.0 $scan_inputs
-set_output_delay {*}$ctl_reference -max [expr {0.3 * $ctl_period}] $scan_outputs
-set_output_delay {*}$ctl_reference -min 0.0 $scan_outputs
+# Scan ports carry no data in this mode. Each keeps a budget of 30% of its
+# chain's clock period so that no path from or to them is left untimed. The
+# layout flow puts chain 0 on apb_clk, chain 14 on ck_root, chain 15 on
+# dfi_clk and chains 1 to 13 on ctl_clk.
+set ck_root_reference [at_mean_arrival ck_root]
+foreach {chains reference period} [list \
+        {0}       $apb_reference     $apb_period \
+        {1 2 3 4 5 6 7 8 9 10 11 12 13} $ctl_reference $ctl_period \
+        {14}      $ck_root_reference $ck_root_period \
+        {15}      $dfi_reference     $dfi_period] {
+    set scan_inputs  [get_ports [lmap chain $chains {format "scan_in\[%d\]" $chain}]]
+    set scan_outputs [get_ports [lmap chain $chains {format "scan_out\[%d\]" $chain}]]
+    set_input_delay  {*}$reference -max [expr {0.3 * $period}] $scan_inputs
+    set_input_delay  {*}$reference -min 0.0 $scan_inputs
+    set_output_delay {*}$reference -max [expr {0.3 * $period}] $scan_outputs
+    set_output_delay {*}$reference -min 0.0 $scan_outputs
+}
 
 # -----------------------------------------------------------------------------
 # Asynchronous resets

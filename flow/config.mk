@@ -28,6 +28,11 @@ export DDRC_SDC        = $(PROJECT_DIR)/constraints/ddrc_func.sdc
 export CORNER          = WC
 export ASAP7_USE_VT    = RVT SLVT
 
+# Repair after the tree sees SS and FF together, macros in both.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
@@ -81,8 +86,20 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # Port budgets follow the tree, so timing repair after it runs from our hook
 # once the SDC has been read again with the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export CTS_BUF_LIST           = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL \
+                                BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+
+# Half of the 80 ps skew target, the rest for routing and the branch delays
+export DDRC_CLOCK_MAX_SKEW    = 40
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
 
 # -----------------------------------------------------------------------------
 # Repair

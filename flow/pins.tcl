@@ -32,10 +32,15 @@ set_io_pin_constraint -pin_names [port_names ctl_clk_out] \
     -region top:[expr {$middle - 0.5}]-[expr {$middle + 0.5}]
 
 # -----------------------------------------------------------------------------
-# South: DFI, ck_root and dfi_clk_out
+# South: DFI, with ck_root and dfi_clk_out in the middle
 # -----------------------------------------------------------------------------
 
-set_io_pin_constraint -pin_names [port_names {dfi_* ck_root}] -region bottom:*
+# ck_root enters below the dividers, which sit at the centre of the clock
+# sinks, so its trunk runs straight north.
+set dfi_ports [lsearch -all -inline -not [port_names dfi_*] dfi_clk_out]
+set_io_pin_constraint -pin_names $dfi_ports -region bottom:*
+set_io_pin_constraint -pin_names [port_names {ck_root dfi_clk_out}] \
+    -region bottom:[expr {$middle - 1.0}]-[expr {$middle + 1.0}]
 
 # -----------------------------------------------------------------------------
 # West: APB, resets and test

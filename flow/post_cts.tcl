@@ -1,12 +1,268 @@
 # =============================================================================
-# post_cts.tcl  constraints again on the built tree, then repair
+# post_cts.tcl  tree balance, macro and port clocks, then repair
 # =============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # Port budgets count from the mean clock arrival, which is known only now.
 set ::clock_tree_built 1
 source $::env(DDRC_SDC)
-
 estimate_parasitics -placement
+
+proc pin_of {iterm} {
+    get_pins [$iterm getName]
+}
+
+proc location_of {inst} {
+    set box [$inst getBBox]
+    list [expr {[$box xCenter] / double([[ord::get_db_block] getDbUnitsPerMicron])}] \
+         [expr {[$box yCenter] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+# Register and macro clock pins below a net, through the tree's buffers
+proc tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+            lappend sinks [pin_of $iterm]
+        } elseif {[string match BUF* [$master getName]]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend sinks {*}[tree_sinks [$output getNet]]
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+# -----------------------------------------------------------------------------
+# Pins held off the builder
+# -----------------------------------------------------------------------------
+
+set ctl_divider [lindex [get_cells u_clock_reset.ctl_div_q*] 0]
+set divider_leaf [[[$block findInst [get_full_name $ctl_divider]] findITerm CLK] getNet]
+
+set port_buffers {}
+foreach entry $::clock_detached {
+    lassign $entry inst_name pin_name net_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    if {$pin_name eq "A1" && [string match *apb* $inst_name]} {
+        # The APB mux lies at the west edge. It takes ck_root in shift mode
+        # only, through a buffer of its own at the pin, so its wire loads
+        # neither the trunk nor the divider leaf.
+        $iterm connect [$block findNet ck_root]
+        set pin_box [[lindex [[$block findBTerm ck_root] getBPins] 0] getBBox]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [pin_of $iterm] \
+            -location [list [expr {[$pin_box xCenter] / double($dbu)}] 2.0] \
+            -buffer_name apb_mux_shift_clock -net_name apb_mux_shift_clock
+    } elseif {$pin_name eq "A1"} {
+        $iterm connect $divider_leaf
+    } elseif {$pin_name eq "clk"} {
+        $iterm connect [$block findNet $net_name]
+    } else {
+        lappend port_buffers [list $iterm $net_name]
+    }
+}
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Branch balance
+# -----------------------------------------------------------------------------
+
+# Every branch is delayed at its root to the mean arrival of the ungated
+# ctl_clk registers, the largest tree. dfi_clk is held to it as well, since
+# both clocks meet at the crossing flops.
+set ctl_root [$block findNet [get_full_name [get_nets ctl_clk_root*]]]
+set target [mean_arrival [tree_sinks $ctl_root]]
+puts [format "branch balance target %.1f ps" $target]
+
+proc pad_branch {net sinks target label {toward {}}} {
+    set added 0
+    set start [location_of [driver_of $net]]
+    while {[mean_arrival $sinks] < $target - 12.0 && $added < 16} {
+        set location $start
+        if {$toward ne ""} {
+            # A gate that drives macros gets its first buffer beside their
+            # pins and the rest stepping back toward the gate, since each new
+            # buffer goes in right after the gate.
+            set share [expr {max(0.0, 1.0 - 0.2 * $added)}]
+            set location [list [expr {[lindex $start 0] + $share * ([lindex $toward 0] - [lindex $start 0])}] \
+                               [expr {[lindex $start 1] + $share * ([lindex $toward 1] - [lindex $start 1])}]]
+        }
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [$net getName]] -location $location \
+            -buffer_name ${label}_delay -net_name ${label}_delay
+        estimate_parasitics -placement
+        incr added
+    }
+    puts [format "%-50s %2d delay buffers, mean %.1f ps" $label $added [mean_arrival $sinks]]
+}
+
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+    set inst [$block findInst [get_full_name $gate]]
+    set net [[$inst findITerm GCLK] getNet]
+    set sinks [tree_sinks $net]
+    set macros {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend macros [$iterm getInst]
+        }
+    }
+    set label [regsub -all {[^A-Za-z0-9]+} [get_full_name $gate] _]
+    if {[llength $macros] > 0} {
+        # The gate alone cannot drive the macro clock pins across the
+        # channel, so a driver goes beside them first.
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach macro $macros {
+            lassign [[$macro findITerm clk] getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set pins_at [list [expr {$sum_x / [llength $macros] / $dbu}] [expr {$sum_y / [llength $macros] / $dbu}]]
+        insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -net [get_nets [$net getName]] -location $pins_at \
+            -buffer_name ${label}_driver -net_name ${label}_driver
+        estimate_parasitics -placement
+        pad_branch $net $sinks $target $label $pins_at
+    } else {
+        pad_branch $net $sinks $target $label
+    }
+}
+
+set dfi_root [$block findNet [get_full_name [get_nets dfi_clk_root*]]]
+pad_branch $dfi_root [tree_sinks $dfi_root] $target dfi_clk_root
+
+# -----------------------------------------------------------------------------
+# Forwarded clock ports
+# -----------------------------------------------------------------------------
+
+# Each port buffer is hung on the leaf of its own clock's tree nearest the
+# port, so the port sees a register's arrival. An early port is delayed
+# ahead of its buffer.
+proc leaf_nets {net} {
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+            set leaves [lsort -unique [concat $leaves [list $net]]]
+        } elseif {[string match BUF* [$master getName]]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend leaves {*}[leaf_nets [$output getNet]]
+                }
+            }
+        }
+    }
+    return $leaves
+}
+
+proc port_register_pins {ports} {
+    set cells {}
+    set inputs  [get_ports -quiet -filter "direction == input" $ports]
+    set outputs [get_ports -quiet -filter "direction == output" $ports]
+    set ends {}
+    if {[llength $inputs] > 0} {
+        lappend ends {*}[get_fanout -from $inputs -endpoints_only]
+    }
+    if {[llength $outputs] > 0} {
+        lappend ends {*}[get_fanin -to $outputs -startpoints_only]
+    }
+    foreach end $ends {
+        if {![get_property $end is_port]} {
+            lappend cells [get_full_name [get_cells -of_objects $end]]
+        }
+    }
+    get_pins -of_objects [get_cells [lsort -unique $cells]] -filter "is_register_clock == 1"
+}
+
+set ctl_mux_net [[[$block findInst u_clock_reset.u_ctl_clk_mux] findITerm Y] getNet]
+foreach entry $port_buffers {
+    lassign $entry iterm net_name
+    if {$net_name eq [$ctl_mux_net getName]} {
+        set root $ctl_root
+        set registers [port_register_pins [get_ports axi*]]
+    } else {
+        set root $dfi_root
+        set registers [port_register_pins [lsearch -all -inline -not [get_ports dfi_*] [get_ports dfi_clk_out]]]
+    }
+    set port_buffer [$iterm getInst]
+    lassign [location_of $port_buffer] port_x port_y
+    set best NULL
+    set best_distance 1e12
+    foreach leaf [leaf_nets $root] {
+        lassign [location_of [driver_of $leaf]] x y
+        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    estimate_parasitics -placement
+
+    set port [get_ports -of_objects [get_nets [[[$port_buffer findITerm Y] getNet] getName]]]
+    set mean [mean_arrival $registers]
+    set added 0
+    while {[get_property $port arrival_max_rise] < $mean - 12.0 && $added < 16} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [pin_of $iterm] -location [list $port_x $port_y] \
+            -buffer_name [get_full_name $port]_delay -net_name [get_full_name $port]_delay
+        estimate_parasitics -placement
+        incr added
+    }
+    puts [format "%-12s on leaf %.1f um away, %d delay buffers, port %.1f ps, registers %.1f ps" \
+        [get_full_name $port] $best_distance $added [get_property $port arrival_max_rise] $mean]
+}
+
+# -----------------------------------------------------------------------------
+# Sequencer into the divided domains
+# -----------------------------------------------------------------------------
+
+# The domain reset leaves a ck_root flop about 350 ps ahead of the divided
+# clocks and reaches every ctl_clk and dfi_clk register. It is delayed once
+# at the flop, while setup allows, instead of at each of its thousands of
+# endpoints.
+set sequencer [$block findInst [get_full_name [get_cells u_clock_reset.domain_reset_q*]]]
+set reset_net [[lindex [lmap iterm [$sequencer getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+set reset_pin [pin_of [lindex [lmap iterm [$sequencer getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]]
+set added 0
+while {[get_property $reset_pin slack_min] < 0.0 && [get_property $reset_pin slack_max] > 150.0 && $added < 24} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$reset_net getName]] \
+        -location [location_of $sequencer] -buffer_name domain_reset_delay -net_name domain_reset_delay
+    estimate_parasitics -placement
+    incr added
+}
+puts [format "domain reset: %d delay buffers, hold slack %.1f ps, setup slack %.1f ps" \
+    $added [get_property $reset_pin slack_min] [get_property $reset_pin slack_max]]
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

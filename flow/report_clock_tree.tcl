@@ -1,11 +1,22 @@
 # =============================================================================
-# report_clock_tree.tcl  insertion delay by stage on the built tree
+# report_clock_tree.tcl  clock tree figures against the targets
 # =============================================================================
 
-set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
+set insertion_limit 420.0
+set skew_limit      80.0
+set port_limit      80.0
+
+# -----------------------------------------------------------------------------
+# Design at one corner
+# -----------------------------------------------------------------------------
+
+set corner   $::env(CORNER)
+set lib_dir  /opt/orfs/flow/platforms/asap7/lib/NLDM
+set tag      [dict get {slow SS fast FF} $corner]
 foreach vt {RVT SLVT} {
-    foreach group {AO_*_SS_nldm_211120.lib.gz INVBUF_*_SS_nldm_220122.lib.gz OA_*_SS_nldm_211120.lib.gz
-                   SIMPLE_*_SS_nldm_211120.lib.gz SEQ_*_SS_nldm_220123.lib} {
+    foreach group [list AO_*_${tag}_nldm_211120.lib.gz INVBUF_*_${tag}_nldm_220122.lib.gz \
+                        OA_*_${tag}_nldm_211120.lib.gz SIMPLE_*_${tag}_nldm_211120.lib.gz \
+                        SEQ_*_${tag}_nldm_220123.lib] {
         read_liberty $lib_dir/asap7sc7p5t_[string map [list * $vt] $group]
     }
 }
@@ -15,38 +26,261 @@ read_liberty $lib_dir/fakeram7_256x32.lib
 read_db $::env(DB_IN)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_IN)
+set_propagated_clock [all_clocks]
 source /opt/orfs/flow/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF_IN)] && $::env(SPEF_IN) ne ""} {
+    read_spef $::env(SPEF_IN)
+    set parasitics "extracted ($::env(SPEF_IN))"
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set parasitics "placement estimate, clock wires as M5"
+}
+
+set block    [ord::get_db_block]
+set failures {}
+
+proc late {pin} {
+    get_property $pin arrival_max_rise
+}
+
+proc fail {text} {
+    lappend ::failures $text
+}
 
 # -----------------------------------------------------------------------------
-# Stage arrivals, late, from the ck_root pin
+# Sinks by domain
 # -----------------------------------------------------------------------------
 
-proc late_arrival {pin} {
-    set text [with_output_to_variable out {report_arrival -digits 1 [get_pins $pin]}]
-    set best 0.0
-    foreach {match value} [regexp -all -inline {r\s+[-0-9.]+:([-0-9.]+)} $out] {
-        if {$value > $best} {
-            set best $value
+set domains {ck_root ctl_clk dfi_clk apb_clk}
+foreach domain $domains {
+    set sinks($domain) {}
+}
+set sink_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock == 1"]
+foreach pin $sink_pins {
+    set names [lmap clock [get_property $pin clocks] {get_full_name $clock}]
+    set domain [lindex [lmap name $domains {expr {$name in $names ? $name : [continue]}}] end]
+    if {$domain eq ""} {
+        fail "no clock reaches [get_full_name $pin]"
+        continue
+    }
+    lappend sinks($domain) $pin
+}
+
+puts "Clock tree at $corner ($tag), $parasitics, SDC derates included"
+puts ""
+puts [format "%-10s %7s %9s %9s %9s %9s" domain sinks "min (ps)" "mean (ps)" "max (ps)" "skew (ps)"]
+set insertion 0.0
+foreach domain $domains {
+    if {[llength $sinks($domain)] == 0} {
+        fail "no sinks in $domain"
+        continue
+    }
+    set arrivals [lmap pin $sinks($domain) {late $pin}]
+    set low  [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set mean_arrival($domain) $mean
+    puts [format "%-10s %7d %9.1f %9.1f %9.1f %9.1f" $domain [llength $arrivals] $low $mean $high [expr {$high - $low}]]
+    if {$domain eq "apb_clk"} {
+        continue
+    }
+    set insertion [expr {max($insertion, $high)}]
+    if {$high - $low > $skew_limit} {
+        fail [format "%s skew %.1f ps over %.0f" $domain [expr {$high - $low}] $skew_limit]
+    }
+}
+puts ""
+puts [format "insertion, ck_root pin to the latest sink  %7.1f ps (limit %.0f)" $insertion $insertion_limit]
+if {$insertion > $insertion_limit} {
+    fail [format "insertion %.1f ps over %.0f" $insertion $insertion_limit]
+}
+
+# -----------------------------------------------------------------------------
+# Stages on the way to the ctl_clk sinks
+# -----------------------------------------------------------------------------
+
+puts ""
+set divider [lindex [get_cells u_clock_reset.ctl_div_q*] 0]
+foreach {label pin} [list \
+        "ctl divider clock pin" [get_full_name $divider]/CLK \
+        "ctl divider buffer"    u_clock_reset.u_ctl_div_buf/Y \
+        "ctl bypass mux"        u_clock_reset.u_ctl_clk_mux/Y \
+        "dfi divider buffer"    u_clock_reset.u_dfi_div_buf/Y \
+        "dfi bypass mux"        u_clock_reset.u_dfi_clk_mux/Y] {
+    puts [format "%-40s %7.1f ps" $label [late [get_pins $pin]]]
+}
+
+# -----------------------------------------------------------------------------
+# Crossing flops between ctl_clk and dfi_clk
+# -----------------------------------------------------------------------------
+
+set crossing_skew 0.0
+set crossing_pairs 0
+foreach {from to} {ctl_clk dfi_clk dfi_clk ctl_clk} {
+    set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+        -group_path_count 100000 -endpoint_path_count 1]
+    puts "$from to $to: [llength $ends] path ends"
+    foreach end $ends {
+        set launch  [get_pins -of_objects [get_cells -of_objects [get_property $end startpoint]] \
+            -filter "is_register_clock == 1"]
+        set capture [get_pins -of_objects [get_cells -of_objects [get_property $end endpoint]] \
+            -filter "is_register_clock == 1"]
+        if {[llength $launch] != 1 || [llength $capture] != 1} {
+            continue
+        }
+        set crossing_skew [expr {max($crossing_skew, abs([late $launch] - [late $capture]))}]
+        incr crossing_pairs
+    }
+}
+puts ""
+puts [format "ctl_clk to dfi_clk at %d crossing flop pairs, largest skew %7.1f ps (limit %.0f)" \
+    $crossing_pairs $crossing_skew $skew_limit]
+if {$crossing_pairs == 0} {
+    fail "no crossing flop pairs found between ctl_clk and dfi_clk"
+} elseif {$crossing_skew > $skew_limit} {
+    fail [format "crossing skew %.1f ps over %.0f" $crossing_skew $skew_limit]
+}
+
+# -----------------------------------------------------------------------------
+# Forwarded clocks
+# -----------------------------------------------------------------------------
+
+proc port_register_pins {ports} {
+    set ends {}
+    set inputs  [get_ports -quiet -filter "direction == input" $ports]
+    set outputs [get_ports -quiet -filter "direction == output" $ports]
+    if {[llength $inputs] > 0} {
+        lappend ends {*}[get_fanout -from $inputs -endpoints_only]
+    }
+    if {[llength $outputs] > 0} {
+        lappend ends {*}[get_fanin -to $outputs -startpoints_only]
+    }
+    set cells {}
+    foreach end $ends {
+        if {![get_property $end is_port]} {
+            lappend cells [get_full_name [get_cells -of_objects $end]]
         }
     }
-    return $best
+    get_pins -of_objects [get_cells [lsort -unique $cells]] -filter "is_register_clock == 1"
 }
 
+puts ""
+set dfi_data [lsearch -all -inline -not [get_ports dfi_*] [get_ports dfi_clk_out]]
+foreach {port data} [list ctl_clk_out [get_ports axi*] dfi_clk_out $dfi_data] {
+    set registers [port_register_pins $data]
+    set arrivals [lmap pin $registers {late $pin}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set at_port [late [get_ports $port]]
+    puts [format "%-12s at the pin %7.1f ps, mean of %5d port registers %7.1f ps, offset %+6.1f ps (limit %.0f)" \
+        $port $at_port [llength $registers] $mean [expr {$at_port - $mean}] $port_limit]
+    if {abs($at_port - $mean) > $port_limit} {
+        fail [format "%s %.1f ps from its port registers" $port [expr {$at_port - $mean}]]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Clock path cells
+# -----------------------------------------------------------------------------
+
+# Walk from the ck_root pin and from each divider buffer through buffers,
+# inverters, muxes and gates, and back from each divider buffer to its flop.
+# Every cell met must be SLVT, and every gate must hang on the ctl_clk mux.
+proc driver_of {iterm} {
+    foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+            return [$candidate getInst]
+        }
+    }
+    return NULL
+}
+
+set visited {}
+set pending [list [$block findNet ck_root]]
+set divider_path {}
 foreach domain {ctl dfi} {
-    set flop [lindex [get_cells u_clock_reset.${domain}_div_q*] 0]
-    puts [format "%-4s divider clock pin   %7.1f ps" $domain [late_arrival [get_full_name $flop]/CLK]]
-    puts [format "%-4s divider buffer out  %7.1f ps" $domain [late_arrival u_clock_reset.u_${domain}_div_buf/Y]]
-    puts [format "%-4s bypass mux out      %7.1f ps" $domain [late_arrival u_clock_reset.u_${domain}_clk_mux/Y]]
+    set buffer [$block findInst u_clock_reset.u_${domain}_div_buf]
+    lappend pending [[$buffer findITerm Y] getNet]
+    set cell $buffer
+    while {$cell ne "NULL" && ![[$cell getMaster] isSequential]} {
+        lappend divider_path $cell
+        set input [lindex [lmap iterm [$cell getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+        set cell [driver_of $input]
+    }
+    if {$cell eq "NULL"} {
+        fail "no divider flop behind u_clock_reset.u_${domain}_div_buf"
+    } else {
+        lappend divider_path $cell
+    }
 }
 
+set clock_cells 0
+set slow_cells {}
+foreach inst $divider_path {
+    dict set visited [$inst getName] 1
+    incr clock_cells
+    if {![string match *_SL [[$inst getMaster] getName]]} {
+        lappend slow_cells "[$inst getName] ([[$inst getMaster] getName])"
+    }
+}
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set name   [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV|AO22|ICG)} $master] || [dict exists $visited $name]} {
+            continue
+        }
+        if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} {
+            continue
+        }
+        dict set visited $name 1
+        incr clock_cells
+        if {![string match *_SL $master]} {
+            lappend slow_cells "$name ($master)"
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+}
+puts ""
+puts [format "clock path cells %d, not SLVT %d" $clock_cells [llength $slow_cells]]
+foreach cell [lrange $slow_cells 0 9] {
+    puts "  not SLVT: $cell"
+}
+if {[llength $slow_cells] > 0} {
+    fail "[llength $slow_cells] clock path cells are not SLVT"
+}
+
+set mux_net [[[$block findInst u_clock_reset.u_ctl_clk_mux] findITerm Y] getNet]
+set gates 0
 foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
-    puts [format "gate %-50s %7.1f ps" [get_full_name $gate] [late_arrival [get_full_name $gate]/GCLK]]
+    incr gates
+    set net [[[$block findInst [get_full_name $gate]] findITerm CLK] getNet]
+    if {$net ne $mux_net} {
+        fail "gate [get_full_name $gate] is not driven by the ctl_clk mux"
+    }
 }
+puts "clock gates on the ctl_clk mux output: $gates"
 
 # -----------------------------------------------------------------------------
-# Sinks
+# Verdict
 # -----------------------------------------------------------------------------
 
-report_clock_latency
-report_clock_skew
+puts ""
+if {[llength $failures] > 0} {
+    foreach failure $failures {
+        puts "CLOCK TREE MISS $corner: $failure"
+    }
+    puts "CLOCK TREE FAIL $corner"
+    exit 1
+}
+puts "CLOCK TREE PASS $corner"

@@ -3,3 +3,4 @@ first-placement-q8,2026-12-20,8,placement (ideal clocks),89794,19501,105852,2184
 placement-q4,2026-12-20,4,placement (ideal clocks),81548,18229,96486,20626,58,-24.9,-54.9,21.2,not routed,not routed,placement-first.rst
 placement-q4-keepout,2026-12-20,4,placement (ideal clocks),81548,18229,96507,20620,58,-13.8,-106.4,19.0,not routed,not routed,placement-first.rst
 trial-tree-q4,2026-12-20,4,clock tree (trial),81548,18229,see record,see record,see record,see record,see record,see record,not routed,not routed,trial-tree.rst
+cts-q4-own,2026-12-20,4,clock tree (own hooks),82325,18334,see record,see record,63.3,13.5,0.0,-187.2,not routed,not routed,clock-tree.rst
