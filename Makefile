@@ -28,13 +28,14 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
                    DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHL* DLL*
 
 # The netlist comes from our own synthesis, so the stock synthesis step is
-# held back with -o on its two results.
+# held back with -o on its two results. Make then no longer sees a new
+# netlist, so synthesis removes 1_synth.odb and every later stage follows.
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
        FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final gds views signoff early ci-flow \
+.PHONY: synth floorplan place cts route final gds views clock-report signoff early ci-flow \
         check-floorplan eqcheck model sim clean
 
 # -----------------------------------------------------------------------------
@@ -47,6 +48,7 @@ $(RESULTS)/1_2_yosys.v: $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT)
 	$(call synthesize,$@,$(REPORTS),) > $(LOGS)/1_2_synth.log 2>&1 || (tail -20 $(LOGS)/1_2_synth.log; exit 1)
 	grep -E "FLOW-04[0-6]" $(LOGS)/1_2_synth.log
 	cp $(SYNTH_SDC) $(RESULTS)/1_2_yosys.sdc
+	rm -f $(RESULTS)/1_synth.odb
 
 $(RESULTS)/1_2_yosys.sdc: $(RESULTS)/1_2_yosys.v
 
@@ -69,14 +71,37 @@ cts: place
 route: cts
 	$(FLOW) route
 
+# The final stage writes the database and the DEF before extraction.
 final: route
 	$(FLOW) finish
-	DB_IN=$(RESULTS)/6_final.odb DEF_OUT=$(RESULTS)/6_final.def $(OPENROAD_EXE) -no_init -exit flow/write_def.tcl
 
 gds: final
 
-views: final
-	$(FLOW) generate_abstract
+# Hand-off views: GDS, DEF, netlist, SPEF, LEF, a Liberty view for each
+# corner and the SDC of both modes. Each corner is written in a session of
+# its own from an SDC without set_driving_cell.
+VIEWS := $(BUILD)/views
+
+views: $(RESULTS)/6_final.odb
+	mkdir -p $(VIEWS)
+	grep -v set_driving_cell constraints/ddrc_func.sdc > $(VIEWS)/ddrc_func_no_driver.sdc
+	for corner in slow fast; do \
+	    CORNER=$$corner DB_IN=$(RESULTS)/6_final.odb SDC_IN=$(VIEWS)/ddrc_func_no_driver.sdc \
+	    SPEF_IN=$(RESULTS)/6_final.spef VIEWS_DIR=$(VIEWS) \
+	    $(OPENROAD_EXE) -no_init -exit flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $(VIEWS)/
+	cp $(RESULTS)/6_final.v $(VIEWS)/ddrc.v
+	cp constraints/ddrc_func.sdc constraints/ddrc_shift.sdc $(VIEWS)/
+	ls -l $(VIEWS)
+
+# Clock tree figures at SS and FF from the routed database
+clock-report: $(RESULTS)/6_final.odb
+	failed=0; for corner in slow fast; do \
+	    CORNER=$$corner DB_IN=$< SDC_IN=$(CURDIR)/$(SYNTH_SDC) SPEF_IN=$(RESULTS)/6_final.spef \
+	    $(OPENROAD_EXE) -no_init -exit flow/report_clock_tree.tcl > $(REPORTS)/clock_tree_$$corner.txt 2>&1 || failed=1; \
+	    grep -v -E "^(read|generated-by)" $(REPORTS)/clock_tree_$$corner.txt | tail -40; \
+	done; exit $$failed
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -120,6 +145,7 @@ check-floorplan: $(BUILD)/placed.def
 
 -include model/model.mk
 -include tools/sim.mk
+-include tools/eqcheck.mk
 
 clean:
 	rm -rf $(BUILD)

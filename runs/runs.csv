@@ -4,3 +4,4 @@ placement-q4,2026-12-20,4,placement (ideal clocks),81548,18229,96486,20626,58,-2
 placement-q4-keepout,2026-12-20,4,placement (ideal clocks),81548,18229,96507,20620,58,-13.8,-106.4,19.0,not routed,not routed,placement-first.rst
 trial-tree-q4,2026-12-20,4,clock tree (trial),81548,18229,see record,see record,see record,see record,see record,see record,not routed,not routed,trial-tree.rst
 cts-q4-own,2026-12-20,4,clock tree (own hooks),82325,18334,see record,see record,63.3,13.5,0.0,-187.2,not routed,not routed,clock-tree.rst
+route-q4-first,2026-12-20,4,routed and streamed,82325,18334,115335,15526,63.9,0.0,0.0,-4.6 (FF),18 at global route,0,route-first.rst

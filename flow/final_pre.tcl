@@ -1,0 +1,8 @@
+# =============================================================================
+# final_pre.tcl  mesh layer resistance for the final drop analysis
+# =============================================================================
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# on the mesh. The values are those of the platform's extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
