@@ -166,6 +166,8 @@ models. The RTL must follow them or the models must be changed with it.
 
 The results below are from one ``make model`` run with rumur 2025.02.02 on two
 threads. Both designed models pass, and every variant stops on its listed error.
+The state count of a variant is the count at which its first error was found, and
+it changes from run to run because the two threads search in a different order.
 Each counterexample is written as a directed case in ``tests/cases/``.
 
 =========================  =========  ======  ==========================================  ============================
@@ -177,15 +179,15 @@ B_BEFORE_QUEUE             58,993     0 s     read misses a write acknowledged b
 NO_SAME_LINE_ORDER         79,357     1 s     same-line entries passed in a bank queue    model_same_line_order.txt
 NO_ID_ORDER                122,152    1 s     read returned out of acceptance order       model_id_order.txt
 ILLEGAL_TAKES_LINES        15,549     0 s     deadlock                                    model_illegal_burst.txt
-pipeline                   6,871,061  36 s    none
-NO_TWO_PART_MASK           556        0 s     CA slot collision with a second part        model_two_part_mask.txt
-NO_OWN_MASK                4,823      0 s     ZQCAL START with no calibration due         model_own_mask_zq.txt
-NO_ACT_REFPB_MASK          300,957    1 s     tRRD violated by ACT after REFpb            model_refpb_then_act.txt
-NO_PRE_MASK                4,442      0 s     tPPD violated                               model_pre_then_pre.txt
-NO_SLOT_RULE               8,320      0 s     column slot taken by the first part of ACT  model_column_slot.txt
-NO_REFRESH_FORCE           8,162,539  43 s    refresh never more than eight postponed     model_refresh_force.txt
-STRICT_COLUMN_SLOT         7,177      1 s     column slot taken by a one-part command     model_column_slot.txt
-SHORT_CCD                  2,612,642  13 s    every queued entry issues within the bound  model_short_ccd.txt
+pipeline                   6,871,061  39 s    none
+NO_TWO_PART_MASK           2,947      0 s     CA slot collision with a second part        model_two_part_mask.txt
+NO_OWN_MASK                15,282     0 s     ZQCAL START with no calibration due         model_own_mask_zq.txt
+NO_ACT_REFPB_MASK          21,193     1 s     tRRD violated by ACT after REFpb            model_refpb_then_act.txt
+NO_PRE_MASK                5,756      0 s     tPPD violated                               model_pre_then_pre.txt
+NO_SLOT_RULE               2,999      1 s     column slot taken by the first part of ACT  model_column_slot.txt
+NO_REFRESH_FORCE           9,205,690  47 s    refresh never more than eight postponed     model_refresh_force.txt
+STRICT_COLUMN_SLOT         5,619      0 s     column slot taken by a one-part command     model_column_slot.txt
+SHORT_CCD                  2,235,095  10 s    every queued entry issues within the bound  model_short_ccd.txt
 =========================  =========  ======  ==========================================  ============================
 
 Each variant removes one rule. WRITE_BEFORE_DATA queues a write at AW, and the

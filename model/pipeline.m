@@ -444,15 +444,11 @@ ruleset w: Pick do
       case ACT:
         bank[target].open := true;
         bank[target].open_row := bank[target].row;
-        bank[target].t_rcd := T_RCD;
-        t_rrd := T_RRD;
         device[target].since_act := 0;
         since_act := 0;
       case PRE:
         bank[target].open := false;
         undefine bank[target].open_row;
-        bank[target].t_rp := T_RP;
-        t_ppd := T_PPD;
         device[target].since_pre := 0;
         since_pre := 0;
       case RD, WR:
@@ -463,21 +459,15 @@ ruleset w: Pick do
           undefine bank[target].row;
           bank[target].wait := 0;
         end;
-        t_ccd := T_CCD;
         since_col := 0;
         write_dir := issued = WR;
         if issued = WR then
-          t_wtr := T_WTR;
           since_wr := 0;
         else
-          t_rtw := T_RTW;
           since_rd := 0;
         end;
       case REFPB:
         postponed := postponed - 1;
-        bank[target].t_rfc := T_RFCPB;
-        t_pbr := T_PBR2PBR;
-        t_rrd := T_RRD;
         device[target].since_ref := 0;
         since_ref := 0;
         refresh_bank := (refresh_bank + 1) % BANKS;
@@ -486,7 +476,7 @@ ruleset w: Pick do
       end;
     end;
 
-    -- timers count down, issued ones were loaded above with one extra
+    -- timers count down, or load for the issued command
     for b: BankIndex do
       if !(issued = ACT & target = b) then
         bank[b].t_rcd := count_down(bank[b].t_rcd);
