@@ -96,16 +96,6 @@ from   = ["u_apb.status_snapshot_q"]
 reason = "the snapshot is held until the APB side has seen its toggle, and taken only while the synchronized toggle differs from the seen bit"
 
 # ------------------------------------------------------------------------------
-# Scan outputs
-# ------------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "other"
-from   = ["u_apb.*"]
-to     = ["scan_out"]
-reason = "chains are stitched by location and can end on an APB-domain flop, while scan_out is timed on ctl_clk. With scan_en held 0 the port carries no function data"
-
-# ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
 
