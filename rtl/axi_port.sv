@@ -375,7 +375,9 @@ module axi_port
   assign revisit     = hold_valid & ~chunk_open & (hold_index == write_address[5:4]);
   assign beat_strobe = w_entry[0].strobe & write_lanes;
 
-  assign base_data   = chunk_open ? wchunk_data : hold_data;
+  // A new chunk starts from zero, so unwritten bytes never carry stale or
+  // unknown values into the check bits.
+  assign base_data   = chunk_open ? wchunk_data : (revisit ? hold_data : 128'h0);
   assign base_strobe = chunk_open ? wchunk_strb : (revisit ? hold_strobe : 16'h0000);
 
   always_comb begin
