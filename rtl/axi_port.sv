@@ -886,12 +886,14 @@ module axi_port
     if (reset) begin
       current_valid <= 1'b0;
       current_error <= 1'b0;
+      current_slot  <= '0;
       last_pick     <= '0;
     end else if (issue_current) begin
       current_valid <= current_left != 9'd1;
     end else if (issue_pick) begin
       current_valid <= slot_count[pick_slot] != 6'd0;
       current_error <= 1'b0;
+      current_slot  <= pick_slot;
       last_pick     <= pick_slot;
     end else if (error_start) begin
       current_valid <= read_left != 9'd1;
@@ -904,7 +906,6 @@ module axi_port
       current_offset <= next_offset(current_offset, current_size, current_mask);
       current_left   <= current_left - 9'd1;
     end else if (issue_pick) begin
-      current_slot       <= pick_slot;
       current_offset     <= next_offset(slot_offset[pick_slot], slot_size[pick_slot], slot_mask[pick_slot]);
       current_size       <= slot_size[pick_slot];
       current_mask       <= slot_mask[pick_slot];
