@@ -45,7 +45,8 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(RESULTS)/1_2_yosys.v: $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT)
 	mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
 	rm -f $(REPORTS)/synth_record.json
-	$(call synthesize,$@,$(REPORTS),) > $(LOGS)/1_2_synth.log 2>&1 || (tail -20 $(LOGS)/1_2_synth.log; exit 1)
+	rm -rf $(RESULTS)/stages
+	$(call synthesize,$@,$(REPORTS),$(RESULTS)/stages) > $(LOGS)/1_2_synth.log 2>&1 || (tail -20 $(LOGS)/1_2_synth.log; exit 1)
 	grep -E "FLOW-04[0-6]" $(LOGS)/1_2_synth.log
 	cp $(SYNTH_SDC) $(RESULTS)/1_2_yosys.sdc
 	rm -f $(RESULTS)/1_synth.odb
