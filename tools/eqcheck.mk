@@ -27,9 +27,10 @@ EQ_LIBS    := $(foreach vt,RVT SLVT,$(EQ_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_2
 # Check procedure
 # -----------------------------------------------------------------------------
 
-# $(call eq_prove,NAME,NETLIST,REMOVED_PORTS): writes the reference without the
-# removed ports, copies the netlist with those ports made internal wires, and
-# proves the copy equal to the reference. Only exit 0 passes.
+# $(call eq_prove,NAME,NETLIST,REMOVED_PORTS,HINTS): writes the reference
+# without the removed ports, copies the netlist with those ports made internal
+# wires, and proves the copy equal to the reference, with the synthesis stages
+# as hints where HINTS names them. Only exit 0 passes.
 define eq_prove
 	rm -rf $(EQ_HOME)/$(1)
 	mkdir -p $(EQ_HOME)/$(1)/in
@@ -48,6 +49,11 @@ define eq_prove
 	libs=$$(printf "'%s', " $(EQ_LIBS)); \
 	    sed -e "s|@LIBERTY@|$${libs%, }|" -e "s|@WALL@|$(EQ_WALL)|" -e "s|@THREADS@|$(EQ_THREADS)|" \
 	    tools/eqcheck_job.yaml > $(EQ_HOME)/$(1)/job.yaml
+	if [ -n "$(4)" ]; then \
+	    test -d $(4) || { echo "EQCHECK FAIL $(1): no synthesis stages in $(4)"; exit 1; }; \
+	    cp -r $(4) $(EQ_HOME)/$(1)/in/stages; \
+	    echo "hints: ['in/stages']" >> $(EQ_HOME)/$(1)/job.yaml; \
+	fi
 	cd $(EQ_HOME)/$(1) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep -E "Verdict:" $(EQ_HOME)/$(1)/run.log || tail -5 $(EQ_HOME)/$(1)/run.log; \
 	    if [ $$status -ne 0 ]; then echo "EQCHECK FAIL $(1): exit $$status"; exit 1; fi; \
@@ -75,4 +81,4 @@ eqcheck-placed:
 	DB_IN=$(RESULTS)/3_place.odb NETLIST_OUT=$(EQ_HOME)/placed.v REMOVE_CELLS="TAPCELL_ASAP7_75t_R" \
 	    $(OPENROAD_EXE) -no_init -exit tools/write_netlist.tcl > $(EQ_HOME)/placed_netlist.log 2>&1 \
 	    || { tail -20 $(EQ_HOME)/placed_netlist.log; exit 1; }
-	$(call eq_prove,placed,$(EQ_HOME)/placed.v,scan_out)
+	$(call eq_prove,placed,$(EQ_HOME)/placed.v,scan_out,$(RESULTS)/stages)
