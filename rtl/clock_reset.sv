@@ -145,9 +145,12 @@ module clock_reset (
   // ---------------------------------------------------------------------------
   // Domain reset retiming
   // ---------------------------------------------------------------------------
-  // Assertion passes straight from the sequencer flop, so the domain resets
-  // are known while the divided clocks are stopped. Release waits for the
-  // retiming flop, which falls on the dfi_clk edge that starts an even cycle.
+  // Each domain takes its reset from its own retiming flop only, so the
+  // sequencer flop on ck_root drives two flops and not the whole domain,
+  // whose clock arrives some 400 ps later. The dividers run 32 ck_root edges
+  // after assertion, which carries the reset into both retiming flops before
+  // the clocks stop. Release falls on the dfi_clk edge that starts an even
+  // cycle.
   logic ctl_reset_q;
   logic dfi_reset_q;
 
@@ -159,8 +162,8 @@ module clock_reset (
     dfi_reset_q <= domain_reset_q;
   end
 
-  assign ctl_reset = ctl_reset_q | domain_reset_q;
-  assign dfi_reset = dfi_reset_q | domain_reset_q;
+  assign ctl_reset = ctl_reset_q;
+  assign dfi_reset = dfi_reset_q;
 
   // ---------------------------------------------------------------------------
   // APB reset synchronizer
