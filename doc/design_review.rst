@@ -16,7 +16,7 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it. Each finding below gives the failing case, its
 severity, the fix now in the specification and the test or run that covers it.
 A covering test is named by its testbench test (``+test=NAME``) and is marked
-run only when a run record names it. No run has been recorded yet.
+run only when a run record in ``runs/`` names it; the record is given by name.
 
 The findings of the first review are given in the following table.
 
@@ -38,7 +38,7 @@ The findings of the first review are given in the following table.
      - high
      - Ready bits are masked by a decode of the last issued command register.
      - device-model timing checks in every test, ``finding1``
-     - not yet run
+     - run, bench-first
    * - 2
      - Port 1 raises AW and AR to line X together and sends W only after R
        returns. AW is queued without data, AR waits behind it by the same-line
@@ -47,7 +47,7 @@ The findings of the first review are given in the following table.
      - A write's line request enters its bank queue only when its data is
        buffered, and B follows.
      - ``finding2``
-     - not yet run
+     - run, bench-first
    * - 3
      - Port 0 sends AR id 1 (row miss), then AR id 2 (row hit). Returned in
        acceptance order, id 2's data waits about 33 cycles with R idle,
@@ -56,7 +56,7 @@ The findings of the first review are given in the following table.
      - Same-ID reads keep their order, and different IDs return as data
        arrives.
      - ``finding3``, with the R latency assertion
-     - not yet run
+     - run, bench-first
    * - 4
      - With no slot rule, an ACT ready in cycle 3 takes cycles 3 and 4 and
        pushes the RD due in cycle 4 to cycle 5. About 5 such slips in 512
@@ -64,7 +64,7 @@ The findings of the first review are given in the following table.
      - medium
      - Column slot eligibility is part of the ready bits.
      - ``workload``, FIGURE line_cycles at most 8.0
-     - not yet run
+     - run, bench-first
    * - 5
      - Divider, generated-clock cell, mux and gate take about 178 ps in SLVT
        and 268 ps in RVT before any tree. With a 300 ps tree the farthest
@@ -74,7 +74,7 @@ The findings of the first review are given in the following table.
        at the first level below the mux, H-tree from the centre, trial tree on
        the first floorplan.
      - clock-tree report and insertion check at SS and FF
-     - not yet run
+     - run, missed: clock-tree (484 ps at SS)
    * - 6
      - The decode after the read buffer SRAM needs about 1019 ps in RVT
        against about 1058 ps available, before the skew between the gated
@@ -83,7 +83,7 @@ The findings of the first review are given in the following table.
      - The SRAM output is registered in the buffer channel, and the return
        takes 6 of its 7 cycles.
      - placed timing at SS, ``finding3``
-     - not yet run
+     - run, placement-first
    * - 7
      - Placed instances exceed the synthesized count by about 12% (hold
        buffers on 720 macro inputs and on flops, clock tree), so a depth set
@@ -91,7 +91,7 @@ The findings of the first review are given in the following table.
      - low
      - QUEUE_DEPTH is set from the first placed count.
      - first placed run
-     - not yet run
+     - run, placement-first
    * - 8
      - At power-up the dividers are X, the counter meant to hold them runs on
        their X clocks, and every control output stays X.
@@ -100,7 +100,7 @@ The findings of the first review are given in the following table.
        on a fixed edge and releases the domain resets through retiming flops.
      - four-state simulation from an all-X start, netlist phase check over
        16 resets
-     - not yet run
+     - partly run: bench-first from unknown registers; netlist phase check not yet run
    * - 9
      - Bank 5 holds row 0x1A3 open with an empty queue and its gate off. It
        keeps its open-row state through a controller reset, and the next read
@@ -109,7 +109,7 @@ The findings of the first review are given in the following table.
      - Every gate enable is ORed with its domain reset, and all banks are
        closed before the first access.
      - ``finding9``
-     - not yet run
+     - run, bench-first
    * - 10
      - Four ports read within one row of bank 0. Hits are always served first,
        so bank 0 is never precharged and its refresh is postponed without end.
@@ -117,7 +117,7 @@ The findings of the first review are given in the following table.
      - From six postponed the due bank stops offering hits and closes, and at
        eight the REFpb outranks every candidate.
      - ``finding10``, device-model refresh interval check
-     - not yet run
+     - run, bench-first
    * - 11
      - ARLEN=255 needs 256 SLVERR beats, but a port has 32 read lines
        (128 beats), so ARREADY stays low and the port hangs.
@@ -125,14 +125,14 @@ The findings of the first review are given in the following table.
      - An illegal burst takes no buffer line. Its read beats come from the R
        register and its W beats are dropped, in order.
      - ``finding11``
-     - not yet run
+     - run, bench-first
    * - 12
      - The divider and bypass mux take about 80 ps in SLVT and 138 ps in RVT
        against the 60 ps first allowed.
      - medium
      - Merged into the budget of finding 5.
      - as finding 5
-     - not yet run
+     - as finding 5
 
 Further cases
 =============
@@ -158,7 +158,7 @@ are given in the following table.
      - The arbiter keeps a read or write direction and switches it when an
        aged column candidate of the other direction waits.
      - ``starve``
-     - not yet run
+     - run, bench-first
    * - 14
      - The last-command mask covers only the issuing candidate, so another
        bank's command can take the CAS-2 slot of a two-part command.
@@ -166,7 +166,7 @@ are given in the following table.
      - All nine candidates are masked in the cycle after any two-part
        command.
      - device-model command sequence check in every test
-     - not yet run
+     - run, bench-first
    * - 15
      - After ``rst_n`` alone, AXI traffic can reach the device before its
        banks are closed and before it is initialized.
@@ -175,7 +175,7 @@ are given in the following table.
        only initialization commands issue until the controller's own
        initialization ends. ``dfi_reset_n`` and CKE are low in reset.
      - ``reset_ctl``
-     - not yet run
+     - run, bench-first
    * - 16
      - Legal AXI4 accesses (narrow, single-beat, spanning several lines) are
        answered with SLVERR.
@@ -183,14 +183,14 @@ are given in the following table.
      - Every legal burst is split into line requests. SLVERR is kept for
        reserved or illegal encodings.
      - ``random``, against the reference model
-     - not yet run
+     - run, bench-first
    * - 17
      - Precharges to different banks can issue 2 tCK apart against a tPPD of
        4 tCK.
      - high
      - A tPPD channel timer, and a PRE mask in the cycle after a PRE.
      - device-model tPPD check in every test
-     - not yet run
+     - run, bench-first
    * - 18
      - The forwarded clocks have no timing limit, so the NoC and the PHY could
        see a phase far from that of the port registers.
@@ -198,4 +198,4 @@ are given in the following table.
      - ``ctl_clk_out`` and ``dfi_clk_out`` are balanced tree endpoints within
        80 ps of the mean arrival at their port registers, at SS and FF.
      - clock-tree report at SS and FF
-     - not yet run
+     - run: clock-tree
