@@ -147,6 +147,7 @@ check-floorplan: $(BUILD)/placed.def
 -include model/model.mk
 -include tools/sim.mk
 -include tools/eqcheck.mk
+-include tools/checks.mk
 
 clean:
 	rm -rf $(BUILD)
