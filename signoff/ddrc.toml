@@ -43,6 +43,21 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after the first global placement"
 
 # ------------------------------------------------------------------------------
+# Scan port budgets in functional mode
+# ------------------------------------------------------------------------------
+
+# The specification budgets the scan ports in shift mode only. In functional
+# mode they keep the same 30% of the clock of their chain, so that no path
+# from or to them is left untimed.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0, 30]
+output_pct = [0, 30]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+
+# ------------------------------------------------------------------------------
 # Asynchronous inputs
 # ------------------------------------------------------------------------------
 
