@@ -94,9 +94,33 @@ module scan_shift_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Flop values
+  // ---------------------------------------------------------------------------
+  // chain_flops.svh is written from the chain list for each run. It copies
+  // the QN of the flop at position i of chain k into flop_qn[k][i], so a flop
+  // out of place or missing from the netlist shows.
+  logic flop_qn [CHAINS][MAX_CYCLES];
+
+  task automatic sample_flops();
+    `include "chain_flops.svh"
+  endtask
+
+  function automatic int misplaced_flops(int chain, int cycles);
+    int count;
+    count = 0;
+    for (int position = 1; position <= expected_length[chain]; position++) begin
+      if (flop_qn[chain][position] !== (pattern[cycles - position][chain] ^ position[0])) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Shift
   // ---------------------------------------------------------------------------
   int cycles;
+  int misplaced;
   int longest;
   int measured;
   bit inverted;
@@ -131,10 +155,12 @@ module scan_shift_tb;
       scan_in = pattern[cycle];
     end
     @(negedge ck_root);
+    sample_flops();
 
     // Length and inversion of each chain, from the last WINDOW cycles
     for (int chain = 0; chain < CHAINS; chain++) begin
-      measured = -1;
+      misplaced = misplaced_flops(chain, cycles);
+      measured  = -1;
       for (int delay = 1; delay <= longest + SEARCH && measured < 0; delay++) begin
         for (int polarity = 0; polarity < 2 && measured < 0; polarity++) begin
           if (chain_matches(chain, cycles, delay, polarity[0])) begin
@@ -144,22 +170,22 @@ module scan_shift_tb;
         end
       end
       if (measured < 0) begin
-        $display("chain %2d  %s  %4d flops expected  no match (scan_out[%0d] %s)",
+        $display("chain %2d  %s  %4d flops expected  no match (scan_out[%0d] %s)  %0d flops out of place",
                  chain, chain_domain[chain], expected_length[chain], chain,
-                 $isunknown(response[cycles - 1][chain]) ? "unknown" : "unrelated to scan_in");
+                 $isunknown(response[cycles - 1][chain]) ? "unknown" : "unrelated to scan_in", misplaced);
         errors++;
       end else begin
-        $display("chain %2d  %s  %4d flops expected  %4d measured  %s",
+        $display("chain %2d  %s  %4d flops expected  %4d measured  %s  %0d flops out of place",
                  chain, chain_domain[chain], expected_length[chain], measured,
-                 inverted ? "inverted" : "not inverted");
-        if (measured != expected_length[chain] || inverted != expected_length[chain][0]) begin
+                 inverted ? "inverted" : "not inverted", misplaced);
+        if (measured != expected_length[chain] || inverted != expected_length[chain][0] || misplaced != 0) begin
           errors++;
         end
       end
     end
 
     if (errors == 0) begin
-      $display("CHECK-SCAN PASS %0d chains shift with the listed length and inversion", CHAINS);
+      $display("CHECK-SCAN PASS %0d chains shift with the listed length, inversion and flop order", CHAINS);
     end else begin
       $display("CHECK-SCAN FAIL %0d of %0d chains differ from the chain list", errors, CHAINS);
       $error("scan shift check failed");
