@@ -60,14 +60,17 @@ define check_run
 endef
 
 # $(call scan_shift,NAME): scan flops of the netlist copy against the chain
-# list, then the shift run
+# list, the bench's flop probes written from the list, then the shift run
 define scan_shift
 	test -s $(CHECK_CHAINS) || { echo "CHECK-SCAN FAIL $(1): no chain list $(CHECK_CHAINS)"; exit 1; }
 	flops=$$(grep -cE '^\s*SDFH' $(CHECK_DIR)/$(1)/netlist.v); \
 	    listed=$$(awk '/^chain /{total += $$4} END {print total + 0}' $(CHECK_CHAINS)); \
 	    echo "  $$flops scan flops in the netlist, $$listed in the chain list"; \
 	    if [ "$$flops" -ne "$$listed" ]; then echo "CHECK-SCAN FAIL $(1): the chain list does not cover every scan flop"; exit 1; fi
-	$(call check_run,SCAN,$(1),-nospecify $(CHECK_NET_CELLS) $(CHECK_MODELS) $(CHECK_DIR)/$(1)/netlist.v,scan_shift_tb,+chains=$(abspath $(CHECK_CHAINS)))
+	awk '/^chain / { for (field = 5; field <= NF; field++) { name = $$field; gsub(/\\/, "", name); \
+	    printf "flop_qn[%d][%d] = dut.\\%s .QN;\n", $$2, field - 4, name } }' \
+	    $(CHECK_CHAINS) > $(CHECK_DIR)/$(1)/chain_flops.svh
+	$(call check_run,SCAN,$(1),-nospecify +incdir+$(CHECK_DIR)/$(1) $(CHECK_NET_CELLS) $(CHECK_MODELS) $(CHECK_DIR)/$(1)/netlist.v,scan_shift_tb,+chains=$(abspath $(CHECK_CHAINS)))
 endef
 
 # -----------------------------------------------------------------------------
