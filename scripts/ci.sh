@@ -48,6 +48,7 @@ run_check flow-to-placement "" make ci-flow
 run_check equivalence "" make eqcheck
 run_check early-signoff "SIGNOFF (PASS|OPEN|PARTIAL)" make early
 run_check floorplan-targets "" make check-floorplan
+run_check own-checks "" make check-scan-placed check-xstate-rtl check-xstate-synth check-phase-synth
 
 # -----------------------------------------------------------------------------
 # Summary
