@@ -35,7 +35,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final gds views clock-report signoff early ci-flow \
+.PHONY: synth floorplan place cts route final gds eco views clock-report signoff early ci-flow \
         check-floorplan eqcheck model sim clean
 
 # -----------------------------------------------------------------------------
@@ -78,30 +78,51 @@ final: route
 
 gds: final
 
-# Hand-off views: GDS, DEF, netlist, SPEF, LEF, a Liberty view for each
-# corner and the SDC of both modes. Each corner is written in a session of
-# its own from an SDC without set_driving_cell.
+# -----------------------------------------------------------------------------
+# ECO: timing repair on the routed database, as a variant of its own
+# -----------------------------------------------------------------------------
+
+ECO_RESULTS     := $(BUILD)/results/asap7/ddrc/eco
+ECO_LOGS        := $(BUILD)/logs/asap7/ddrc/eco
+ECO_REPORTS     := $(BUILD)/reports/asap7/ddrc/eco
+ECO_FLOW         = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(FLOW))
+ECO_HOLD_MARGIN ?= 5
+
+eco: $(RESULTS)/6_final.odb
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	DB_IN=$< SDC_IN=$(CURDIR)/$(SYNTH_SDC) SPEF_IN=$(RESULTS)/6_final.spef \
+	    DB_OUT=$(ECO_RESULTS)/6_1_fill.odb REPORTS_DIR=$(ECO_REPORTS) \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	    $(OPENROAD_EXE) -threads $(NUM_CORES) -no_init -exit flow/eco.tcl > $(ECO_LOGS)/7_eco.log 2>&1 \
+	    || (tail -20 $(ECO_LOGS)/7_eco.log; exit 1)
+	grep -E "^(before|after|ECO)" $(ECO_LOGS)/7_eco.log
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_FLOW) do-6_report do-gds
+
+# Hand-off views of the database after the ECO: GDS, DEF, netlist, SPEF,
+# LEF, a Liberty view for each corner and the SDC of both modes. Each corner
+# is written in a session of its own from an SDC without set_driving_cell.
 VIEWS := $(BUILD)/views
 
-views: $(RESULTS)/6_final.odb
+views: $(ECO_RESULTS)/6_final.odb
 	mkdir -p $(VIEWS)
 	grep -v set_driving_cell constraints/ddrc_func.sdc > $(VIEWS)/ddrc_func_no_driver.sdc
 	for corner in slow fast; do \
-	    CORNER=$$corner DB_IN=$(RESULTS)/6_final.odb SDC_IN=$(VIEWS)/ddrc_func_no_driver.sdc \
-	    SPEF_IN=$(RESULTS)/6_final.spef VIEWS_DIR=$(VIEWS) \
-	    $(OPENROAD_EXE) -no_init -exit flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || exit 1; \
+	    CORNER=$$corner DB_IN=$< SDC_IN=$(VIEWS)/ddrc_func_no_driver.sdc \
+	    SPEF_IN=$(ECO_RESULTS)/6_final.spef VIEWS_DIR=$(VIEWS) \
+	    $(OPENROAD_EXE) -threads $(NUM_CORES) -no_init -exit flow/views.tcl > $(ECO_LOGS)/views_$$corner.log 2>&1 || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $(VIEWS)/
-	cp $(RESULTS)/6_final.v $(VIEWS)/ddrc.v
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.spef $(VIEWS)/
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/ddrc.v
 	cp constraints/ddrc_func.sdc constraints/ddrc_shift.sdc $(VIEWS)/
 	ls -l $(VIEWS)
 
-# Clock tree figures at SS and FF from the routed database
-clock-report: $(RESULTS)/6_final.odb
+# Clock tree figures at SS and FF from the database after the ECO
+clock-report: $(ECO_RESULTS)/6_final.odb
 	failed=0; for corner in slow fast; do \
-	    CORNER=$$corner DB_IN=$< SDC_IN=$(CURDIR)/$(SYNTH_SDC) SPEF_IN=$(RESULTS)/6_final.spef \
-	    $(OPENROAD_EXE) -no_init -exit flow/report_clock_tree.tcl > $(REPORTS)/clock_tree_$$corner.txt 2>&1 || failed=1; \
-	    grep -v -E "^(read|generated-by)" $(REPORTS)/clock_tree_$$corner.txt | tail -40; \
+	    CORNER=$$corner DB_IN=$< SDC_IN=$(CURDIR)/$(SYNTH_SDC) SPEF_IN=$(ECO_RESULTS)/6_final.spef \
+	    $(OPENROAD_EXE) -threads $(NUM_CORES) -no_init -exit flow/report_clock_tree.tcl > $(ECO_REPORTS)/clock_tree_$$corner.txt 2>&1 || failed=1; \
+	    grep -v -E "^(read|generated-by)" $(ECO_REPORTS)/clock_tree_$$corner.txt | tail -40; \
 	done; exit $$failed
 
 # -----------------------------------------------------------------------------

@@ -168,6 +168,16 @@ foreach iterm [[$block findNet ck_root] getITerms] {
     incr index
 }
 
+# The mode nets reach the muxes from the west pins, so test_mode gets a
+# buffer at its pin and the inverter that gives the functional select moves
+# beside the muxes. Both nets are constant, and repair leaves them alone.
+set select_inverter [driver_of [$ctl_mux findITerm B2]]
+place_at $select_inverter 0.5 -4
+set pin_box [[lindex [[$block findBTerm test_mode] getBPins] 0] getBBox]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets test_mode] \
+    -location [list [expr {[$pin_box xMax] / double($dbu) + 1.0}] [expr {[$pin_box yCenter] / double($dbu)}]] \
+    -buffer_name test_mode_drive -net_name test_mode_drive
+
 # Six gates on each side of the muxes
 set index 0
 foreach gate $gates {

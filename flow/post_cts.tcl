@@ -102,7 +102,7 @@ puts [format "branch balance target %.1f ps" $target]
 proc pad_branch {net sinks target label {toward {}}} {
     set added 0
     set start [location_of [driver_of $net]]
-    while {[mean_arrival $sinks] < $target - 12.0 && $added < 16} {
+    while {[mean_arrival $sinks] < $target - 12.0 && $added < 24} {
         set location $start
         if {$toward ne ""} {
             # A gate that drives macros gets its first buffer beside their
@@ -153,6 +153,19 @@ foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
 
 set dfi_root [$block findNet [get_full_name [get_nets dfi_clk_root*]]]
 pad_branch $dfi_root [tree_sinks $dfi_root] $target dfi_clk_root
+
+# apb_clk has no phase to the divided clocks in functional mode, but in shift
+# mode ck_root clocks every register through the bypass inputs. The APB
+# branch is delayed to the ctl_clk registers' arrival in shift mode, so that
+# shift-mode hold between the domains needs no padding.
+set_case_analysis 1 [get_ports test_mode]
+set apb_root [[[$block findInst u_clock_reset.u_apb_clk_mux] findITerm Y] getNet]
+set shift_target [mean_arrival [tree_sinks $ctl_root]]
+puts [format "shift mode balance target %.1f ps" $shift_target]
+# The APB branch ends 30 ps late at SS, since its delay cells scale less
+# than the ctl_clk path from SS to FF.
+pad_branch $apb_root [tree_sinks $apb_root] [expr {$shift_target + 30.0}] apb_clk_root
+set_case_analysis 0 [get_ports test_mode]
 
 # -----------------------------------------------------------------------------
 # Forwarded clock ports
@@ -239,29 +252,25 @@ foreach entry $port_buffers {
 }
 
 # -----------------------------------------------------------------------------
-# Sequencer into the divided domains
+# Constant nets
 # -----------------------------------------------------------------------------
 
-# The domain reset leaves a ck_root flop about 350 ps ahead of the divided
-# clocks and reaches every ctl_clk and dfi_clk register. It is delayed once
-# at the flop, while setup allows, instead of at each of its thousands of
-# endpoints.
-set sequencer [$block findInst [get_full_name [get_cells u_clock_reset.domain_reset_q*]]]
-set reset_net [[lindex [lmap iterm [$sequencer getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
-set reset_pin [pin_of [lindex [lmap iterm [$sequencer getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]]
-set added 0
-while {[get_property $reset_pin slack_min] < 0.0 && [get_property $reset_pin slack_max] > 150.0 && $added < 24} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$reset_net getName]] \
-        -location [location_of $sequencer] -buffer_name domain_reset_delay -net_name domain_reset_delay
-    estimate_parasitics -placement
-    incr added
-}
-puts [format "domain reset: %d delay buffers, hold slack %.1f ps, setup slack %.1f ps" \
-    $added [get_property $reset_pin slack_min] [get_property $reset_pin slack_max]]
+# scan_en and test_mode are held by case analysis, so repair passes them by,
+# but the gates and muxes now lie far from where their enables were buffered.
+# Their limits are repaired with the case analysis lifted.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+source $::env(DDRC_SDC)
+estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
+
+# The domain reset leaves the ck_root sequencer about 400 ps ahead of the
+# divided clocks, so its paths into them take hold delay here. Delay at the
+# sequencer alone does not fit, since its slowest reset paths keep only 80 ps
+# of setup slack.
 
 repair_timing_helper
 detailed_placement
