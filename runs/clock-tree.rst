@@ -40,9 +40,10 @@ macro pin) on M5 and M6 with a rule of double width and spacing
 ==========
 
 The following table gives the figures of ``flow/report_clock_tree.tcl`` on
-the tree database (``4_cts.odb``) with placement parasitics, clock wires as
-M5, and the SDC derates of 5% included. Each corner was read in a session of
-its own.
+the final database (run ``eco-q4-third``, after the timing ECO) with its own
+extraction and the SDC derates of 5% included. Each corner was read in a
+session of its own. The figures of the tree database before routing (run
+``cts-q4-own``, placement parasitics) follow in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -53,57 +54,63 @@ its own.
      - FF
      - Target
    * - insertion, ck_root pin to the latest sink (ps)
-     - 483.8
-     - 312.5
+     - 476.7 (483.8)
+     - 305.6 (312.5)
      - 420
    * - ck_root skew, 43 sinks (ps)
-     - 0.9
-     - 0.6
+     - 1.2 (0.9)
+     - 1.0 (0.6)
      - 80
    * - ctl_clk skew, 17,598 sinks with the 8 SRAMs (ps)
-     - 22.9
-     - 28.3
+     - 35.5 (22.9)
+     - 43.6 (28.3)
      - 80
    * - dfi_clk skew, 309 sinks (ps)
-     - 7.8
-     - 6.7
+     - 4.4 (7.8)
+     - 5.1 (6.7)
      - 80
    * - ctl_clk to dfi_clk at 319 crossing flop pairs (ps)
-     - 5.6
-     - 16.5
+     - 12.3 (5.6)
+     - 7.8 (16.5)
      - 80
    * - ctl_clk_out pin against its 2,748 port registers (ps)
-     - +29.9
-     - +17.3
+     - +31.9 (+29.9)
+     - +18.4 (+17.3)
      - 80
    * - dfi_clk_out pin against its 308 port registers (ps)
-     - +37.3
-     - +25.4
+     - +24.1 (+37.3)
+     - +15.1 (+25.4)
      - 80
    * - clock path cells, of them not SLVT
-     - 538, 0
-     - 538, 0
+     - 712, 0
+     - 712, 0
      - all SLVT
 
 The report passes at FF and fails at SS on insertion alone::
 
-    insertion, ck_root pin to the latest sink    483.8 ps (limit 420)
-    ctl divider clock pin                       75.2 ps
-    ctl divider buffer                         183.6 ps
-    ctl bypass mux                             269.0 ps
-    CLOCK TREE MISS slow: insertion 483.8 ps over 420
+    insertion, ck_root pin to the latest sink    476.7 ps (limit 420)
+    ctl divider clock pin                       84.5 ps
+    ctl divider buffer                         184.8 ps
+    ctl bypass mux                             269.3 ps
+    CLOCK TREE MISS slow: insertion 476.7 ps over 420
+
+The APB branch is delayed to the ctl_clk arrival of shift mode (9 BUFx4 delay
+cells, mean 384 ps against a target of 362 + 30 ps), because in shift mode
+every register takes ck_root through the bypass inputs. In functional mode
+the APB registers then sit at 290 ps from their own pin, which no target
+bounds.
 
 3. Insertion at SS
 ==================
 
-The stages against the budget are as follows. ck_root reaches the divider
-clock pin at 75 ps (budget 65). The divider flop, its output inverter and the
-divider buffer take 108 ps (budget 75), because the scan flop has only QN and
-synthesis adds an inverter ahead of the buffer. The bypass mux takes 85 ps
-(budget 35), since one AO22x2 drives the clock pins of 12 gates, 26 fF of pin
-capacitance alone, with a slew of 160 ps at its output. The branches below
-the mux take 215 ps (budget 245 for gate and tree together). Without the 5%
-late derate the latest sink is at 461 ps.
+The stages of the final database against the budget are as follows.
+ck_root reaches the divider clock pin at 85 ps (budget 65). The divider flop,
+its output inverter and the divider buffer take 100 ps (budget 75), because
+the scan flop has only QN and synthesis adds an inverter ahead of the buffer.
+The bypass mux takes 85 ps (budget 35), since one AO22x2 drives the clock
+pins of 12 gates, 26 fF of pin capacitance alone, with a slew of 160 ps at
+its output. The branches below the mux take 207 ps (budget 245 for gate and
+tree together). Without the 5% late derate the latest sink is at 454 ps.
 
 The miss lies in the divider and mux stages, which are RTL cells. A stronger
 bypass cell or a divider flop with a true output would recover most of it.
@@ -132,5 +139,5 @@ stage list was seen to count the divider's own scan and next-state buffers as
 clock path cells, which was corrected by walking back from each divider
 buffer to its flop.
 
-Not checked here: the tree on extracted parasitics, which the routed run
-records.
+The sign-off check ``clocks`` did not finish in any run here, since it waits
+for the exception audit (see the sign-off record).

@@ -5,10 +5,11 @@
 include = "signoff/ddrc.limits.toml"
 design  = "design.json"
 
+# The layout is the routed database after the timing ECO (make eco).
 [files]
 synth = "build/ddrc/results/asap7/ddrc/base/1_2_yosys.v"
-def   = "build/ddrc/results/asap7/ddrc/base/6_final.def"
-gds   = "build/ddrc/results/asap7/ddrc/base/6_final.gds"
+def   = "build/ddrc/results/asap7/ddrc/eco/6_final.def"
+gds   = "build/ddrc/results/asap7/ddrc/eco/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
