@@ -1,70 +1,106 @@
 # serifos-ddrc
 
 serifos-ddrc is one channel of an LPDDR4 memory controller for an automotive
-SoC. It takes reads and writes from four 128-bit AXI4 ports, queues them as
-64-byte line requests in eight bank machines that reorder for open-row hits,
-and drives one x16 LPDDR4-3600 device through a DFI 1:4 PHY. Buffered data
-carries (72,64) SEC-DED. The block is implemented on ASAP7 as one flat level of
-about 50,000 placed instances and eight SRAM macros, at 900 MHz at the SS
-corner (0.63 V, 100 C).
+SoC. It takes reads and writes from four 128-bit AXI4 ports, splits every
+legal burst into 64-byte line requests, queues them in eight bank machines
+that reorder for open-row hits, and drives one x16 LPDDR4-3600 device through
+a DFI 1:4 PHY. Buffered data carries (72,64) SEC-DED. The block is one flat
+level on ASAP7 with eight SRAM macros, at 900 MHz at the SS corner
+(0.63 V, 100 C).
 
-The block is not signed off. No implementation run has been recorded yet.
+![Routed layout of the ddrc block](doc/layout.png)
+
+The routed layout above is run `eco-q4-third` (RTL of commit `0bf77f4`,
+`QUEUE_DEPTH=4`): 98,266 placed instances and the eight macros, routed on M2
+to M7 with a third of M7 left free in vertical bands.
+
+**The block is not signed off.** Functional setup and hold are met at SS, TT
+and FF on the final layout, and DRC, LVS, routing, antenna, equivalence and
+the logic checks pass. The open items are listed below and, with their
+figures, in `signoff/pending`.
 
 ## Targets
 
-The targets and the measured results are given in the following table. A
-result is entered only from a run record in `runs/`.
+The following table gives each target against the measured result, with the
+run record in `runs/` and the commit of the RTL it was measured on.
 
-| Target                                         | Limit                        | Measured, SS | Measured, FF |
-|------------------------------------------------|------------------------------|--------------|--------------|
-| ctl_clk frequency, setup and hold met          | 900 MHz                      | not yet run  | not yet run  |
-| Insertion delay, ck_root pin to any sink       | 420 ps max                   | not yet run  | not yet run  |
-| Skew in each domain and at ctl/dfi crossings   | 80 ps max                    | not yet run  | not yet run  |
-| Forwarded clocks against mean port arrival     | 80 ps max                    | not yet run  | not yet run  |
-| Throughput, sustained row-hit reads            | 8.0 ctl_clk cycles a line    | not yet run  |              |
-| Read return, DFI pins to R channel             | 7 ctl_clk cycles             | not yet run  |              |
-| Divider phase after 16 resets                  | same ck_root edge            | not yet run  |              |
-| Placed instances                               | about 50,000                 | not yet run  |              |
-| Starting utilization                           | 52%                          | not yet run  |              |
-| SLVT share of cells                            | 28% max                      | not yet run  |              |
-| Static IR drop, each rail                      | 3% max                       | not yet run  |              |
-| Routing layers                                 | M1 to M7, a third of M7 free | not yet run  | not yet run  |
+| Target                                          | Limit                     | Measured, SS        | Measured, FF | Run, RTL commit              | State  |
+|-------------------------------------------------|---------------------------|---------------------|--------------|------------------------------|--------|
+| ctl_clk setup and hold, functional mode         | 900 MHz, slack >= 0       | met                 | met          | eco-q4-third, `0bf77f4`      | closed |
+| Setup and hold, shift mode                      | 200 MHz, slack >= 0       | setup met           | hold -48 ps  | eco-q4-third, `0bf77f4`      | open   |
+| Insertion delay, ck_root pin to any sink        | 420 ps                    | 476.7 ps            | 305.6 ps     | clock-tree, `0bf77f4`        | open   |
+| Skew in each domain                             | 80 ps                     | 35.5 ps             | 43.6 ps      | clock-tree, `0bf77f4`        | closed |
+| Skew, ctl_clk to dfi_clk at crossing flops      | 80 ps                     | 12.3 ps             | 7.8 ps       | clock-tree, `0bf77f4`        | closed |
+| Forwarded clocks against their port registers   | 80 ps                     | +31.9 ps, +24.1 ps  | +18.4, +15.1 | clock-tree, `0bf77f4`        | closed |
+| Throughput, sustained row-hit reads             | 8.0 ctl_clk cycles a line | 8.000               |              | bench-first, `f612152`       | closed |
+| Read return, DFI pins to R channel              | 7 ctl_clk cycles          | met (finding3 run)  |              | bench-first, `f612152`       | closed |
+| Divider phase after 16 resets                   | same ck_root edge         | edge 36 every time  |              | own-checks, `0bf77f4`        | closed |
+| Placed instances                                | about 50,000              | 98,266              |              | eco-q4-third, `0bf77f4`      | open   |
+| Starting utilization                            | 52%                       | 52% (60.0% placed)  |              | placement-first, own-checks  | closed |
+| SLVT share of cells                             | 28% max                   | 7.6%                |              | own-checks, `0bf77f4`        | closed |
+| Static IR drop, each rail                       | 3% max                    | not yet run         |              |                              | open   |
+| Electrical (slew, capacitance, fanout)          | Liberty and SDC limits    | 29 pins at 399 ps   |              | eco-q4-third, `0bf77f4`      | open   |
+| Routing layers                                  | M1 to M7, third of M7 free | 0 router violations |             | eco-q4-third, `0bf77f4`      | closed |
+| Bench, coverage                                 | 12 runs pass, 90% lines and branches | pass     |              | bench-first; coverage run on `0bf77f4` | closed |
+| Mutants                                         | 26 of 30, 14 of 20 control | 20 of 30, 17 of 20 |             | bench-first                  | open   |
+
+The placed count is about twice the plan's estimate. The four AXI ports hold
+64% of the registers, in their 32-line return and slot tables, which grew when
+every legal AXI4 burst (narrow, unaligned, multi-line, WRAP and FIXED) was
+accepted; `QUEUE_DEPTH` is at its smallest allowed value, 4. The SS insertion
+miss lies in two cells of the RTL's clock path: the bypass mux that drives all
+twelve clock gates takes 85 ps against 35, and the divider stage 100 ps
+against 75.
 
 ## Tools
 
-Sign-off is the installed `signoff` command, configured in `signoff/`. The
-synthesis, layout, simulation and equivalence tools, their versions and the
-step each one runs are listed in `tools/README.rst`. The open tools needed
-besides them are OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform
-(`$FLOW_HOME`, `$PDK_ROOT`), KLayout for pictures and the GDS merge, and
-rumur for the protocol models.
+Sign-off is the installed `signoff` command, configured in `signoff/`
+(`signoff run signoff/ddrc.toml`); only its SIGNOFF PASS counts as signed
+off. The synthesis, layout, simulation and equivalence tools, their versions
+and the step each one runs are listed in `tools/README.rst`. Besides them the
+build needs OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform
+(`$FLOW_HOME`, `$PDK_ROOT`), Verilator (used by the sign-off command), KLayout
+for the GDS merge and pictures, and rumur for the protocol models.
 
 ## Running
+
+The test command of the repository is `bash .ci/run`. It checks that the
+tools are present and runs `scripts/ci.sh`: the bench and mutation checks of
+the sign-off command, the flow to legal placement with its constraint checks,
+the equivalence proofs of the synthesized and placed netlists, the early
+sign-off, the floorplan check and the own scan, reset and phase checks. It
+ends with a line `ci: N passed, N failed`.
 
 The main targets of the Makefile are given in the following table. Each layout
 target runs the stages before it.
 
-| Command           | Result                                                             |
-|-------------------|--------------------------------------------------------------------|
-| `make synth`      | synthesis of the RTL with the functional constraints               |
-| `make final`      | floorplan, placement, clock tree, routing and the final GDS and DEF |
-| `make views`      | the abstract views handed to the SoC                               |
-| `make signoff`    | the routed block, then the `signoff` command on it                 |
-| `make early`      | the early sign-off run on the placed DEF                           |
-| `make ci-flow`    | synthesis through global placement, with the flow's own checks     |
-| `make model`      | the protocol models of the bank queue and the return order         |
-| `make sim`        | the testbench                                                      |
+| Command              | Result                                                               |
+|----------------------|----------------------------------------------------------------------|
+| `make synth`         | synthesis of the RTL with the functional constraints                 |
+| `make final`         | floorplan, placement, clock tree, routing and the final GDS           |
+| `make eco`           | timing repair on the routed database, the layout that sign-off reads |
+| `make views`         | the hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC  |
+| `make clock-report`  | the clock tree report at SS and FF                                   |
+| `make signoff`       | the routed block, then the `signoff` command on it                   |
+| `make early`         | the early sign-off run on the placed DEF                             |
+| `make ci-flow`       | synthesis to legal placement, with the flow's own checks             |
+| `make eqcheck`       | equivalence of the synthesized and placed netlists to the RTL        |
+| `make own-checks`    | scan shift, four-state reset, divider phase and SLVT share           |
+| `make model`         | the Murphi models of line ordering and the arbiter loop              |
+| `make sim`           | the testbench in the simulator (`make sim-verilator` in Verilator)   |
 
-`QUEUE_DEPTH` (default 8) and `NUM_CORES` (default 8) can be set on the make
+`QUEUE_DEPTH` (default 4) and `NUM_CORES` (default 8) can be set on the make
 command line. Build results go to `build/`, which is not part of the
 repository.
 
 ## Documents
 
-| Document                  | Contents                                                         |
-|---------------------------|------------------------------------------------------------------|
-| `doc/plan.rst`            | specification, with the budgets, floorplan, clocking and test    |
-| `doc/interface.rst`       | ports, registers and every rule seen at them                     |
-| `doc/integration.rst`     | clocks, resets, budgets, routing and hand-off views for the SoC  |
-| `doc/design_review.rst`   | review findings with their fixes and covering tests              |
-| `constraints/exceptions.rst` | every timing exception with its reason                        |
+| Document                     | Contents                                                        |
+|------------------------------|-----------------------------------------------------------------|
+| `doc/plan.rst`               | specification, with the budgets, floorplan, clocking and test   |
+| `doc/interface.rst`          | ports, registers and every rule seen at them                    |
+| `doc/integration.rst`        | clocks, resets, budgets, routing and hand-off views for the SoC |
+| `doc/design_review.rst`      | review findings with their fixes and covering tests             |
+| `doc/models.rst`             | what the Murphi models check, leave out and found               |
+| `constraints/exceptions.rst` | every timing exception with its reason                          |
+| `runs/`                      | the table of runs and a record of each run that decided something |
