@@ -9,6 +9,8 @@ module clock_reset (
   input  logic apb_presetn,
   input  logic test_mode,
   output logic ctl_clk,
+  output logic ctl_clk_lower_banks,
+  output logic ctl_clk_upper_banks,
   output logic dfi_clk,
   output logic apb_clk_int,
   output logic ctl_clk_out,
@@ -81,16 +83,19 @@ module clock_reset (
   // ---------------------------------------------------------------------------
   // Dividers
   // ---------------------------------------------------------------------------
+  // Each divider flop holds the complement of its clock, so the buffer is fed
+  // from the QN pin of the scan flop, which has no Q, with no inverter between.
+  // Holding both flops at 1 stops the clocks low.
   logic ctl_div_q;
   logic dfi_div_q;
 
   always_ff @(posedge ck_root) begin
     if (divider_hold) begin
-      ctl_div_q <= 1'b0;
-      dfi_div_q <= 1'b0;
+      ctl_div_q <= 1'b1;
+      dfi_div_q <= 1'b1;
     end else begin
       ctl_div_q <= ~ctl_div_q;
-      dfi_div_q <= dfi_div_q ^ ~ctl_div_q;
+      dfi_div_q <= dfi_div_q ^ ctl_div_q;
     end
   end
 
@@ -99,24 +104,42 @@ module clock_reset (
   // ---------------------------------------------------------------------------
   // The generated clocks are defined on the buffer outputs. Each mux is one
   // AND-OR cell with a static select, because the kit has no clock mux.
+  // ctl_clk has three muxes, one for the ungated tree and the buffer gates and
+  // one for each half of the bank machine gates, to keep the mux slew low.
   logic ctl_div_clk;
   logic dfi_div_clk;
   logic functional_mode;
 
   BUFx4_ASAP7_75t_R u_ctl_div_buf (
     .Y (ctl_div_clk),
-    .A (ctl_div_q)
+    .A (~ctl_div_q)
   );
 
   BUFx4_ASAP7_75t_R u_dfi_div_buf (
     .Y (dfi_div_clk),
-    .A (dfi_div_q)
+    .A (~dfi_div_q)
   );
 
   assign functional_mode = ~test_mode;
 
   AO22x2_ASAP7_75t_R u_ctl_clk_mux (
     .Y  (ctl_clk),
+    .A1 (ck_root),
+    .A2 (test_mode),
+    .B1 (ctl_div_clk),
+    .B2 (functional_mode)
+  );
+
+  AO22x2_ASAP7_75t_R u_ctl_clk_lower_mux (
+    .Y  (ctl_clk_lower_banks),
+    .A1 (ck_root),
+    .A2 (test_mode),
+    .B1 (ctl_div_clk),
+    .B2 (functional_mode)
+  );
+
+  AO22x2_ASAP7_75t_R u_ctl_clk_upper_mux (
+    .Y  (ctl_clk_upper_banks),
     .A1 (ck_root),
     .A2 (test_mode),
     .B1 (ctl_div_clk),

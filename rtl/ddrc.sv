@@ -200,6 +200,8 @@ module ddrc
   // Clocks and resets
   // ---------------------------------------------------------------------------
   logic ctl_clk;
+  logic ctl_clk_lower_banks;
+  logic ctl_clk_upper_banks;
   logic dfi_clk;
   logic apb_clk_int;
   logic ctl_reset;
@@ -208,20 +210,22 @@ module ddrc
   logic controller_reset;
 
   clock_reset u_clock_reset (
-    .ck_root          (ck_root),
-    .rst_n            (rst_n),
-    .apb_clk          (apb_clk),
-    .apb_presetn      (apb_presetn),
-    .test_mode        (test_mode),
-    .ctl_clk          (ctl_clk),
-    .dfi_clk          (dfi_clk),
-    .apb_clk_int      (apb_clk_int),
-    .ctl_clk_out      (ctl_clk_out),
-    .dfi_clk_out      (dfi_clk_out),
-    .ctl_reset        (ctl_reset),
-    .dfi_reset        (dfi_reset),
-    .apb_reset        (apb_reset),
-    .controller_reset (controller_reset)
+    .ck_root             (ck_root),
+    .rst_n               (rst_n),
+    .apb_clk             (apb_clk),
+    .apb_presetn         (apb_presetn),
+    .test_mode           (test_mode),
+    .ctl_clk             (ctl_clk),
+    .ctl_clk_lower_banks (ctl_clk_lower_banks),
+    .ctl_clk_upper_banks (ctl_clk_upper_banks),
+    .dfi_clk             (dfi_clk),
+    .apb_clk_int         (apb_clk_int),
+    .ctl_clk_out         (ctl_clk_out),
+    .dfi_clk_out         (dfi_clk_out),
+    .ctl_reset           (ctl_reset),
+    .dfi_reset           (dfi_reset),
+    .apb_reset           (apb_reset),
+    .controller_reset    (controller_reset)
   );
 
   // The scan chains are stitched in the layout, so the ports stay open here.
@@ -638,7 +642,7 @@ module ddrc
       .BANK        (bank),
       .QUEUE_DEPTH (QUEUE_DEPTH)
     ) u_bank_machine (
-      .clk           (ctl_clk),
+      .clk           (bank < BANKS / 2 ? ctl_clk_lower_banks : ctl_clk_upper_banks),
       .reset         (ctl_reset),
       .scan_en       (scan_en),
       .timing        (timing),
