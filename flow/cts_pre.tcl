@@ -12,21 +12,30 @@ set_wire_rc -clock -layer M5
 # Clock structure
 # -----------------------------------------------------------------------------
 
+# ctl_clk has one bypass mux for the ungated tree and one for each group of
+# clock gates. Every gate hangs directly on one of them.
 set ctl_mux [$block findInst u_clock_reset.u_ctl_clk_mux]
 set dfi_mux [$block findInst u_clock_reset.u_dfi_clk_mux]
 set apb_mux [$block findInst u_clock_reset.u_apb_clk_mux]
+set ctl_muxes [lmap cell [get_cells u_clock_reset.u_ctl_clk*_mux] {$block findInst [get_full_name $cell]}]
 set ctl_net [[$ctl_mux findITerm Y] getNet]
 set dfi_net [[$dfi_mux findITerm Y] getNet]
 set apb_net [[$apb_mux findITerm Y] getNet]
+set ctl_nets [lmap mux $ctl_muxes {[$mux findITerm Y] getNet}]
 
 set gates {}
-foreach iterm [$ctl_net getITerms] {
-    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        lappend gates [$iterm getInst]
+foreach net $ctl_nets {
+    foreach iterm [$net getITerms] {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            lappend gates [$iterm getInst]
+        }
     }
 }
+if {[llength $ctl_muxes] != 3} {
+    utl::error FLW 943 "[llength $ctl_muxes] ctl_clk bypass muxes, 3 expected"
+}
 if {[llength $gates] != 12} {
-    utl::error FLW 940 "[llength $gates] clock gates on the ctl_clk mux output, 12 expected"
+    utl::error FLW 940 "[llength $gates] clock gates on the [llength $ctl_muxes] ctl_clk mux outputs, 12 expected"
 }
 
 # -----------------------------------------------------------------------------
@@ -36,7 +45,7 @@ if {[llength $gates] != 12} {
 set sum_x 0.0
 set sum_y 0.0
 set sinks 0
-foreach net [list $ctl_net $dfi_net] {
+foreach net [concat $ctl_nets [list $dfi_net]] {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
             lassign [$iterm getAvgXY] found x y
@@ -119,10 +128,15 @@ proc isolate {net keep location} {
     }
 }
 
+# The ctl_clk muxes sit in a column beside the gate rows they drive.
+foreach mux $ctl_muxes offset {-3 0 3} {
+    place_at $mux 0.5 $offset
+}
+place_at $dfi_mux 0.5 2
+
 foreach domain {ctl dfi} offset {-2 2} {
     set buffer [$block findInst u_clock_reset.u_${domain}_div_buf]
     place_at $buffer -1.0 $offset
-    place_at [$block findInst u_clock_reset.u_${domain}_clk_mux] 0.5 $offset
 
     # Cells between the divider flop and its clock buffer are on the clock
     # path too, so they join the flop and take SLVT. The divider also feeds
@@ -178,7 +192,7 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets test_mode] \
     -location [list [expr {[$pin_box xMax] / double($dbu) + 1.0}] [expr {[$pin_box yCenter] / double($dbu)}]] \
     -buffer_name test_mode_drive -net_name test_mode_drive
 
-# Six gates on each side of the muxes
+# Six gates on each side of the muxes, in the order of their muxes
 set index 0
 foreach gate $gates {
     set side [expr {$index % 2 ? 3.0 : -6.0}]
@@ -212,14 +226,14 @@ proc drives_port {inst} {
     return 0
 }
 
-foreach iterm [concat [$ctl_net getITerms] [$dfi_net getITerms]] {
+foreach iterm [concat {*}[lmap net [concat $ctl_nets [list $dfi_net]] {$net getITerms}]] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [drives_port $inst]} {
         lappend ::clock_detached [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
         $iterm disconnect
     }
 }
-foreach mux [list $ctl_mux $dfi_mux $apb_mux] {
+foreach mux [concat $ctl_muxes [list $dfi_mux $apb_mux]] {
     set iterm [$mux findITerm A1]
     lappend ::clock_detached [list [$mux getName] A1 [[$iterm getNet] getName]]
     $iterm disconnect
@@ -240,6 +254,13 @@ proc register_pins {net} {
         }
     }
     return $pins
+}
+
+# The muxes of the gate groups drive gates only.
+foreach mux $ctl_muxes net $ctl_nets {
+    if {$mux ne $ctl_mux && [llength [register_pins $net]] > 0} {
+        utl::error FLW 942 "[$mux getName] drives registers besides its clock gates"
+    }
 }
 
 set ::clock_roots {}

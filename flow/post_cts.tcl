@@ -213,10 +213,11 @@ proc port_register_pins {ports} {
     get_pins -of_objects [get_cells [lsort -unique $cells]] -filter "is_register_clock == 1"
 }
 
-set ctl_mux_net [[[$block findInst u_clock_reset.u_ctl_clk_mux] findITerm Y] getNet]
+set ctl_mux_nets [lmap cell [get_cells u_clock_reset.u_ctl_clk*_mux] \
+    {[[[$block findInst [get_full_name $cell]] findITerm Y] getNet] getName}]
 foreach entry $port_buffers {
     lassign $entry iterm net_name
-    if {$net_name eq [$ctl_mux_net getName]} {
+    if {$net_name in $ctl_mux_nets} {
         set root $ctl_root
         set registers [port_register_pins [get_ports axi*]]
     } else {

@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {[string match ICG* $master_name]
         || [string match u_clock_reset.u_*_div_buf $name]
-        || [string match u_clock_reset.u_*_clk_mux $name]
+        || [string match u_clock_reset.u_*_clk*_mux $name]
         || [string match u_clock_reset.*_div_q* $name]} {
         lappend clock_cells $inst
     }

@@ -101,13 +101,18 @@ if {$insertion > $insertion_limit} {
 # -----------------------------------------------------------------------------
 
 puts ""
-set divider [lindex [get_cells u_clock_reset.ctl_div_q*] 0]
-foreach {label pin} [list \
-        "ctl divider clock pin" [get_full_name $divider]/CLK \
-        "ctl divider buffer"    u_clock_reset.u_ctl_div_buf/Y \
-        "ctl bypass mux"        u_clock_reset.u_ctl_clk_mux/Y \
-        "dfi divider buffer"    u_clock_reset.u_dfi_div_buf/Y \
-        "dfi bypass mux"        u_clock_reset.u_dfi_clk_mux/Y] {
+set divider   [lindex [get_cells u_clock_reset.ctl_div_q*] 0]
+set ctl_muxes [lsort [lmap cell [get_cells u_clock_reset.u_ctl_clk*_mux] {get_full_name $cell}]]
+set stages [list \
+    "ctl divider clock pin" [get_full_name $divider]/CLK \
+    "ctl divider buffer"    u_clock_reset.u_ctl_div_buf/Y]
+foreach mux $ctl_muxes {
+    lappend stages "ctl bypass mux [regsub {^u_clock_reset\.u_} $mux {}]" $mux/Y
+}
+lappend stages \
+    "dfi divider buffer"    u_clock_reset.u_dfi_div_buf/Y \
+    "dfi bypass mux"        u_clock_reset.u_dfi_clk_mux/Y
+foreach {label pin} $stages {
     puts [format "%-40s %7.1f ps" $label [late [get_pins $pin]]]
 }
 
@@ -260,16 +265,16 @@ if {[llength $slow_cells] > 0} {
     fail "[llength $slow_cells] clock path cells are not SLVT"
 }
 
-set mux_net [[[$block findInst u_clock_reset.u_ctl_clk_mux] findITerm Y] getNet]
+set mux_nets [lmap mux $ctl_muxes {[[$block findInst $mux] findITerm Y] getNet}]
 set gates 0
 foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
     incr gates
     set net [[[$block findInst [get_full_name $gate]] findITerm CLK] getNet]
-    if {$net ne $mux_net} {
-        fail "gate [get_full_name $gate] is not driven by the ctl_clk mux"
+    if {$net ni $mux_nets} {
+        fail "gate [get_full_name $gate] is not driven by a ctl_clk mux"
     }
 }
-puts "clock gates on the ctl_clk mux output: $gates"
+puts "clock gates on the [llength $ctl_muxes] ctl_clk mux outputs: $gates"
 
 # -----------------------------------------------------------------------------
 # Verdict

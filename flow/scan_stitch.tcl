@@ -30,8 +30,9 @@ proc clock_root {net} {
             return ""
         }
         set name [$driver getName]
-        if {[string match u_clock_reset.u_*_clk_mux $name]} {
-            return [regsub {^u_clock_reset\.u_(.*)_mux$} $name {\1}]
+        # The gate groups of ctl_clk have muxes of their own.
+        if {[regexp {^u_clock_reset\.u_([a-z]+_clk)(_[a-z]+)?_mux$} $name match root]} {
+            return $root
         }
         set input [$driver findITerm CLK]
         if {$input eq "NULL"} {
