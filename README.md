@@ -28,8 +28,8 @@ run record in `runs/` and the commit of the RTL it was measured on.
 |-------------------------------------------------|---------------------------|---------------------|--------------|------------------------------|--------|
 | ctl_clk setup and hold, functional mode         | 900 MHz, slack >= 0       | met                 | met          | eco-q4-third, `0bf77f4`      | closed |
 | Setup and hold, shift mode                      | 200 MHz, slack >= 0       | setup met           | hold -48 ps  | eco-q4-third, `0bf77f4`      | open   |
-| Insertion delay, ck_root pin to any sink        | 420 ps                    | 476.7 ps            | 305.6 ps     | clock-tree, `0bf77f4`        | open   |
-| Skew in each domain                             | 80 ps                     | 35.5 ps             | 43.6 ps      | clock-tree, `0bf77f4`        | closed |
+| Insertion delay, ck_root pin to any sink        | 420 ps                    | 406.7 ps            | 266.6 ps     | clock-tree-second, `e112f83` | closed |
+| Skew in each domain                             | 80 ps                     | 32.4 ps             | 42.4 ps      | clock-tree-second, `e112f83` | closed |
 | Skew, ctl_clk to dfi_clk at crossing flops      | 80 ps                     | 12.3 ps             | 7.8 ps       | clock-tree, `0bf77f4`        | closed |
 | Forwarded clocks against their port registers   | 80 ps                     | +31.9 ps, +24.1 ps  | +18.4, +15.1 | clock-tree, `0bf77f4`        | closed |
 | Throughput, sustained row-hit reads             | 8.0 ctl_clk cycles a line | 8.000               |              | bench-first, `f612152`       | closed |
@@ -42,15 +42,15 @@ run record in `runs/` and the commit of the RTL it was measured on.
 | Electrical (slew, capacitance, fanout)          | Liberty and SDC limits    | 29 pins at 399 ps   |              | eco-q4-third, `0bf77f4`      | open   |
 | Routing layers                                  | M1 to M7, third of M7 free | 0 router violations |             | eco-q4-third, `0bf77f4`      | closed |
 | Bench, coverage                                 | 12 runs pass, 90% lines and branches | pass     |              | bench-first; coverage run on `0bf77f4` | closed |
-| Mutants                                         | 26 of 30, 14 of 20 control | 20 of 30, 17 of 20 |             | bench-first                  | open   |
+| Mutants                                         | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 |             | CI test of `cb19e2d`         | closed |
 
 The placed count is about twice the plan's estimate. The four AXI ports hold
 64% of the registers, in their 32-line return and slot tables, which grew when
 every legal AXI4 burst (narrow, unaligned, multi-line, WRAP and FIXED) was
-accepted; `QUEUE_DEPTH` is at its smallest allowed value, 4. The SS insertion
-miss lies in two cells of the RTL's clock path: the bypass mux that drives all
-twelve clock gates takes 85 ps against 35, and the divider stage 100 ps
-against 75.
+accepted; `QUEUE_DEPTH` is at its smallest allowed value, 4. The insertion
+and skew rows come from a later layout (run `eco-q4-fourth`), built after the
+divider buffer was moved onto the flop's QN pin and the ctl_clk bypass was
+split into three muxes. Sign-off has not yet been run on that layout.
 
 ## Tools
 
