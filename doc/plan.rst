@@ -99,13 +99,21 @@ apb_clk    input port, asynchronous        10000        muxed to ck_root        
 
 In shift mode every clock has a 5 ns period and a setup uncertainty of 150 ps.
 
-``ctl_div_q`` toggles on every ck_root rise. ``dfi_div_q`` toggles on the
-ck_root rise at which ``ctl_div_q`` goes from 0 to 1, so dfi_clk rises together
-with every second ctl_clk rise. Each divider flop drives one clock buffer cell,
-and the generated clock is defined on that cell's output because the tree
-builder cannot start a tree at a register's own output. The buffer is followed
-by the test-mode bypass mux. In the constraints, ctl_clk is generated with
-edges 1, 3 and 5 of ck_root and dfi_clk with edges 1, 5 and 9.
+``ctl_div_q`` toggles on every ck_root rise, and ctl_clk is its complement.
+``dfi_div_q`` toggles on the ck_root rise at which ctl_clk rises, so dfi_clk,
+the complement of ``dfi_div_q``, rises together with every second ctl_clk
+rise. The clocks are taken from the complements because the scan flop has only
+an inverted output, so no inverter stands between the flop and its clock
+buffer. While the dividers are held, both flops are set to 1 and the clocks
+stop low. Each divider flop drives one clock buffer cell, and the generated
+clock is defined on that cell's output because the tree builder cannot start a
+tree at a register's own output. The buffer is followed by the test-mode
+bypass muxes: one for ctl_clk's ungated tree, the four buffer-bank gates and
+``ctl_clk_out``, one for the gates of bank machines 0 to 3 and one for those
+of bank machines 4 to 7, so that each mux drives about a third of the gate
+load, and one each for dfi_clk and the APB clock. In the constraints, ctl_clk
+is generated with edges 1, 3 and 5 of ck_root and dfi_clk with edges 1, 5
+and 9.
 
 A ctl_clk cycle that begins with a dfi_clk rise is called even, the other odd.
 Paths between ctl_clk and dfi_clk are timed both ways at their true edge
@@ -512,7 +520,7 @@ cells for the divider buffers (``BUFx4``), the bypass muxes (``AO22x2``, as the
 kit has no clock mux) and the clock gate (``ICGx1``), and the flow replaces each
 with the SLVT cell of the same footprint.
 
-Clock gates are placed at the first level below the bypass mux, so they take
+Clock gates are placed at the first level below a bypass mux, so they take
 the place of a buffer level. The tree below them is an H-tree from the centre
 on M5 and M6. The budget is split by stage in the following table, from SS
 Liberty at 0.63 V and 100 C.
