@@ -8,3 +8,4 @@ route-q4-first,2026-12-20,4,routed and streamed,82325,18334,115335,15526,63.9,0.
 eco-q4-second,2026-12-20,4,timing ECO on the second routed run,82139,18334,111486,15284,see record,0.0,0.0,met (func FF),not recorded,0,eco-first.rst
 eco-q4-third,2026-12-20,4,timing ECO on the third routed run,81617,18334,98266,14273,see record,0.0,0.0,met (func); -48 (shift FF),4 at global route,0,eco-first.rst
 eco-q4-fourth,2026-12-20,4,timing ECO on the fourth routed run with the divider on QN and three ctl_clk muxes,81895,18334,97249,14198,60.1,0.0,0.0,met (func SS and FF) with shift not run,2 at global route,0,clock-tree-second.rst
+eco-q4-fifth,2026-12-20,4,routed; sign-off without the exception audit,81887,18334,97241,14198,59.9,35.6 (SS func),0.0,-33.2 (shift FF),see eco record,0,signoff-second.rst

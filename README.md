@@ -10,14 +10,18 @@ level on ASAP7 with eight SRAM macros, at 900 MHz at the SS corner
 
 ![Routed layout of the ddrc block](doc/layout.png)
 
-The routed layout above is run `eco-q4-third` (RTL of commit `0bf77f4`,
-`QUEUE_DEPTH=4`): 98,266 placed instances and the eight macros, routed on M2
-to M7 with a third of M7 left free in vertical bands.
+The routed layout above is run `eco-q4-fifth` (RTL of commit `e112f83`,
+`QUEUE_DEPTH=4`): 97,241 placed cells and the eight macros in a die of
+243.3 x 153.7 um, routed on M2 to M7 with a third of M7 left free in vertical
+bands.
 
-**The block is not signed off.** Functional setup and hold are met at SS, TT
-and FF on the final layout, and DRC, LVS, routing, antenna, equivalence and
-the logic checks pass. The open items are listed below and, with their
-figures, in `signoff/pending`.
+**The block is not signed off.** On the final layout functional setup and hold
+are met at SS, TT and FF, and DRC, LVS, routing, equivalence, the RTL
+comparison, crossings, structure, power and static drop pass (run
+`signoff-second`). The open items are shift-mode hold and slew on test nets,
+the gate-level runs (a bench fault, fixed since and being run again), the
+checks that wait on the exception audit, and the placed count; they are
+listed below and, with their figures, in `signoff/pending`.
 
 ## Targets
 
@@ -26,31 +30,31 @@ run record in `runs/` and the commit of the RTL it was measured on.
 
 | Target                                          | Limit                     | Measured, SS        | Measured, FF | Run, RTL commit              | State  |
 |-------------------------------------------------|---------------------------|---------------------|--------------|------------------------------|--------|
-| ctl_clk setup and hold, functional mode         | 900 MHz, slack >= 0       | met                 | met          | eco-q4-third, `0bf77f4`      | closed |
-| Setup and hold, shift mode                      | 200 MHz, slack >= 0       | setup met           | hold -48 ps  | eco-q4-third, `0bf77f4`      | open   |
+| ctl_clk setup and hold, functional mode         | 900 MHz, slack >= 0       | +35.6, +46.0 ps     | +232.2, +11.3 ps | signoff-second, `e112f83` | closed |
+| Setup and hold, shift mode                      | 200 MHz, slack >= 0       | setup met, hold -4.5 ps | hold -33.2 ps | signoff-second, `e112f83` | open   |
 | Insertion delay, ck_root pin to any sink        | 420 ps                    | 406.7 ps            | 266.6 ps     | clock-tree-second, `e112f83` | closed |
 | Skew in each domain                             | 80 ps                     | 32.4 ps             | 42.4 ps      | clock-tree-second, `e112f83` | closed |
-| Skew, ctl_clk to dfi_clk at crossing flops      | 80 ps                     | 12.3 ps             | 7.8 ps       | clock-tree, `0bf77f4`        | closed |
-| Forwarded clocks against their port registers   | 80 ps                     | +31.9 ps, +24.1 ps  | +18.4, +15.1 | clock-tree, `0bf77f4`        | closed |
+| Skew, ctl_clk to dfi_clk at crossing flops      | 80 ps                     | 14.8 ps             | 9.3 ps       | clock-tree-second, `e112f83` | closed |
+| Forwarded clocks against their port registers   | 80 ps                     | +31.1 ps, +23.1 ps  | +19.1, +12.8 | clock-tree-second, `e112f83` | closed |
 | Throughput, sustained row-hit reads             | 8.0 ctl_clk cycles a line | 8.000               |              | bench-first, `f612152`       | closed |
 | Read return, DFI pins to R channel              | 7 ctl_clk cycles          | met (finding3 run)  |              | bench-first, `f612152`       | closed |
 | Divider phase after 16 resets                   | same ck_root edge         | edge 36 every time  |              | own-checks, `0bf77f4`        | closed |
-| Placed instances                                | about 50,000              | 98,266              |              | eco-q4-third, `0bf77f4`      | open   |
+| Placed instances                                | about 50,000              | 97,241              |              | signoff-second, `e112f83`    | open   |
 | Starting utilization                            | 52%                       | 52% (60.0% placed)  |              | placement-first, own-checks  | closed |
-| SLVT share of cells                             | 28% max                   | 7.6%                |              | own-checks, `0bf77f4`        | closed |
-| Static IR drop, each rail                       | 3% max                    | not yet run         |              |                              | open   |
-| Electrical (slew, capacitance, fanout)          | Liberty and SDC limits    | 29 pins at 399 ps   |              | eco-q4-third, `0bf77f4`      | open   |
-| Routing layers                                  | M1 to M7, third of M7 free | 0 router violations |             | eco-q4-third, `0bf77f4`      | closed |
+| SLVT share of cells                             | 28% max                   | 7.3%                |              | clock-tree-second, `e112f83` | closed |
+| Static IR drop, each rail                       | 3% max                    | 1.02% (49.6 mW)     |              | signoff-second, `e112f83`    | closed |
+| Electrical (slew, capacitance, fanout)          | Liberty and SDC limits    | 17 test-net pins, worst 543 ps |   | signoff-second, `e112f83`    | open   |
+| Routing layers                                  | M1 to M7, third of M7 free | 0 router violations |             | signoff-second, `e112f83`    | closed |
 | Bench, coverage                                 | 12 runs pass, 90% lines and branches | pass     |              | bench-first; coverage run on `0bf77f4` | closed |
 | Mutants                                         | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 |             | CI test of `cb19e2d`         | closed |
 
 The placed count is about twice the plan's estimate. The four AXI ports hold
 64% of the registers, in their 32-line return and slot tables, which grew when
 every legal AXI4 burst (narrow, unaligned, multi-line, WRAP and FIXED) was
-accepted; `QUEUE_DEPTH` is at its smallest allowed value, 4. The insertion
-and skew rows come from a later layout (run `eco-q4-fourth`), built after the
-divider buffer was moved onto the flop's QN pin and the ctl_clk bypass was
-split into three muxes. Sign-off has not yet been run on that layout.
+accepted; `QUEUE_DEPTH` is at its smallest allowed value, 4. The clock rows
+come from run `eco-q4-fourth`, the first layout with the divider buffer on the
+flop's QN pin and the ctl_clk bypass split into three muxes; run
+`eco-q4-fifth` rebuilt the same RTL for sign-off.
 
 ## Tools
 
