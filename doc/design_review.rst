@@ -74,7 +74,7 @@ The findings of the first review are given in the following table.
        at the first level below the mux, H-tree from the centre, trial tree on
        the first floorplan.
      - clock-tree report and insertion check at SS and FF
-     - run, missed: clock-tree (484 ps at SS)
+     - run: missed in clock-tree (484 ps at SS), met in clock-tree-second (406.7 ps)
    * - 6
      - The decode after the read buffer SRAM needs about 1019 ps in RVT
        against about 1058 ps available, before the skew between the gated
@@ -100,7 +100,7 @@ The findings of the first review are given in the following table.
        on a fixed edge and releases the domain resets through retiming flops.
      - four-state simulation from an all-X start, netlist phase check over
        16 resets
-     - partly run: bench-first from unknown registers; netlist phase check not yet run
+     - run: bench-first from unknown registers, own-checks (four-state and phase on netlists)
    * - 9
      - Bank 5 holds row 0x1A3 open with an empty queue and its gate off. It
        keeps its open-row state through a controller reset, and the next read
@@ -198,4 +198,4 @@ are given in the following table.
      - ``ctl_clk_out`` and ``dfi_clk_out`` are balanced tree endpoints within
        80 ps of the mean arrival at their port registers, at SS and FF.
      - clock-tree report at SS and FF
-     - run: clock-tree
+     - run: clock-tree, clock-tree-second
