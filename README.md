@@ -19,8 +19,8 @@ bands.
 are met at SS, TT and FF, and DRC, LVS, routing, equivalence, the RTL
 comparison, crossings, structure, power and static drop pass (run
 `signoff-second`). The open items are shift-mode hold and slew on test nets,
-the gate-level runs (a bench fault, fixed since and being run again), the
-checks that wait on the exception audit, and the placed count; they are
+one bench run that fails at gate level from random starts (22 of 24 items
+pass), the checks that wait on the exception audit, and the placed count; they are
 listed below and, with their figures, in `signoff/pending`.
 
 ## Targets
