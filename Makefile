@@ -88,10 +88,15 @@ ECO_REPORTS     := $(BUILD)/reports/asap7/ddrc/eco
 ECO_FLOW         = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(FLOW))
 ECO_HOLD_MARGIN ?= 5
 
-eco: $(RESULTS)/6_final.odb
+ECO_INPUTS      := $(RESULTS)/6_final.odb flow/eco.tcl $(SYNTH_SDC) constraints/ddrc_shift.sdc
+
+eco: final
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_INPUTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	DB_IN=$< SDC_IN=$(CURDIR)/$(SYNTH_SDC) SPEF_IN=$(RESULTS)/6_final.spef \
-	    DB_OUT=$(ECO_RESULTS)/6_1_fill.odb REPORTS_DIR=$(ECO_REPORTS) \
+	    SHIFT_SDC_IN=$(CURDIR)/constraints/ddrc_shift.sdc DB_OUT=$(ECO_RESULTS)/6_1_fill.odb REPORTS_DIR=$(ECO_REPORTS) \
 	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	    $(OPENROAD_EXE) -threads $(NUM_CORES) -no_init -exit flow/eco.tcl > $(ECO_LOGS)/7_eco.log 2>&1 \
 	    || (tail -20 $(ECO_LOGS)/7_eco.log; exit 1)
@@ -104,11 +109,11 @@ eco: $(RESULTS)/6_final.odb
 # is written in a session of its own from an SDC without set_driving_cell.
 VIEWS := $(BUILD)/views
 
-views: $(ECO_RESULTS)/6_final.odb
+views: eco
 	mkdir -p $(VIEWS)
 	grep -v set_driving_cell constraints/ddrc_func.sdc > $(VIEWS)/ddrc_func_no_driver.sdc
 	for corner in slow fast; do \
-	    CORNER=$$corner DB_IN=$< SDC_IN=$(VIEWS)/ddrc_func_no_driver.sdc \
+	    CORNER=$$corner DB_IN=$(ECO_RESULTS)/6_final.odb SDC_IN=$(VIEWS)/ddrc_func_no_driver.sdc \
 	    SPEF_IN=$(ECO_RESULTS)/6_final.spef VIEWS_DIR=$(VIEWS) \
 	    $(OPENROAD_EXE) -threads $(NUM_CORES) -no_init -exit flow/views.tcl > $(ECO_LOGS)/views_$$corner.log 2>&1 || exit 1; \
 	done
@@ -118,9 +123,9 @@ views: $(ECO_RESULTS)/6_final.odb
 	ls -l $(VIEWS)
 
 # Clock tree figures at SS and FF from the database after the ECO
-clock-report: $(ECO_RESULTS)/6_final.odb
+clock-report: eco
 	failed=0; for corner in slow fast; do \
-	    CORNER=$$corner DB_IN=$< SDC_IN=$(CURDIR)/$(SYNTH_SDC) SPEF_IN=$(ECO_RESULTS)/6_final.spef \
+	    CORNER=$$corner DB_IN=$(ECO_RESULTS)/6_final.odb SDC_IN=$(CURDIR)/$(SYNTH_SDC) SPEF_IN=$(ECO_RESULTS)/6_final.spef \
 	    $(OPENROAD_EXE) -threads $(NUM_CORES) -no_init -exit flow/report_clock_tree.tcl > $(ECO_REPORTS)/clock_tree_$$corner.txt 2>&1 || failed=1; \
 	    grep -v -E "^(read|generated-by)" $(ECO_REPORTS)/clock_tree_$$corner.txt | tail -40; \
 	done; exit $$failed
@@ -129,8 +134,13 @@ clock-report: $(ECO_RESULTS)/6_final.odb
 # Sign-off
 # -----------------------------------------------------------------------------
 
-signoff: final
-	signoff run signoff/ddrc.toml
+# The whole sign-off on the layout after the ECO, then the own scripts on
+# the same build. Both run to the end, and either failing fails the target.
+signoff: eco
+	status=0; \
+	signoff run signoff/ddrc.toml || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan clock-report own-checks || status=1; \
+	exit $$status
 
 $(BUILD)/placed.def: $(RESULTS)/3_place.odb
 	DB_IN=$< DEF_OUT=$@ $(OPENROAD_EXE) -no_init -exit flow/write_def.tcl

@@ -3,57 +3,134 @@
 # =============================================================================
 
 # -----------------------------------------------------------------------------
-# Design at SS and FF on its extraction
+# Design in both modes at SS and FF on its extraction
 # -----------------------------------------------------------------------------
 
+# Both corners' libraries are read once, and each scene names its own, so
+# shift-mode hold is repaired while functional setup is kept.
 set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
-define_corners slow fast
 foreach corner {slow fast} tag {SS FF} {
+    set corner_libs($corner) {}
     foreach vt {RVT SLVT} {
         foreach group [list AO_*_${tag}_nldm_211120.lib.gz INVBUF_*_${tag}_nldm_220122.lib.gz \
                             OA_*_${tag}_nldm_211120.lib.gz SIMPLE_*_${tag}_nldm_211120.lib.gz \
                             SEQ_*_${tag}_nldm_220123.lib] {
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_[string map [list * $vt] $group]
+            set file $lib_dir/asap7sc7p5t_[string map [list * $vt] $group]
+            read_liberty $file
+            lappend corner_libs($corner) $file
         }
     }
-    read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
-    read_liberty -corner $corner $lib_dir/fakeram7_256x32.lib
+}
+foreach macro {fakeram_256x128 fakeram7_256x32} {
+    read_liberty $lib_dir/$macro.lib
+    foreach corner {slow fast} {
+        lappend corner_libs($corner) $lib_dir/$macro.lib
+    }
 }
 
 read_db $::env(DB_IN)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_IN)
-set_propagated_clock [all_clocks]
+foreach mode {func shift} sdc [list $::env(SDC_IN) $::env(SHIFT_SDC_IN)] {
+    set_mode $mode
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+}
 source /opt/orfs/flow/platforms/asap7/setRC.tcl
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(SPEF_IN)
+read_spef -name routed $::env(SPEF_IN)
+set scenes {}
+foreach mode {func shift} {
+    foreach corner {slow fast} {
+        define_scene ${mode}_$corner -mode $mode -liberty $corner_libs($corner) -spef routed
+        lappend scenes ${mode}_$corner
+    }
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
+proc report_scenes {label} {
+    foreach scene $::scenes {
+        puts [format "%s: %-10s setup %7.1f ps, hold %7.1f ps" $label $scene \
+            [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+    }
+}
+
 set block [ord::get_db_block]
-puts "before: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+report_scenes before
 
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 
-# Cells keep their places unless the repair needs room, and the nets of every
-# new or moved cell lose their wires for the router to lay again.
+# Cells keep their places and sizes unless the repair needs them, and the
+# nets of every new, moved or resized cell lose their wires for the router.
 set places {}
 foreach inst [$block getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 remove_fillers
 global_route -start_incremental
+
+# test_mode and scan_en are constant in both modes, so the timer gives their
+# nets no slew, and routing left the clock mux selects and clock gate test
+# enables over the limit. Their limits are repaired with the case analysis
+# lifted, then it is set again.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {test_mode scan_en}]
+}
+repair_design -slew_margin 5 -cap_margin 5
+foreach mode {func shift} value {0 1} {
+    set_mode $mode
+    set_case_analysis $value [get_ports {test_mode scan_en}]
+}
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 repair_timing -setup
+
+# Output hold in shift mode
+# The ck_root chain ends on a sequencer flop that is clocked about 150 ps
+# ahead of the mean register arrival, which the port budgets count from.
+# Delay goes at the port buffer's input while functional setup at that port
+# keeps the ECO margin and one buffer's delay at SS.
+proc port_slack {port side} {
+    set slack 1e9
+    foreach scene $::scenes {
+        foreach end [find_timing_paths -to $port -path_delay $side -scenes $scene] {
+            set slack [expr {min($slack, [get_property $end slack])}]
+        }
+    }
+    return $slack
+}
+
+set buffer_delay 30.0
+foreach port [get_ports -filter "direction == output" scan_out*] {
+    set name [get_full_name $port]
+    set driver NULL
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    set buffer_input [get_pins [$driver getName]/A]
+    set added 0
+    while {[port_slack $port min] < $::env(ECO_HOLD_MARGIN)
+           && [port_slack $port max] > $::env(ECO_HOLD_MARGIN) + $buffer_delay && $added < 12} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $buffer_input \
+            -buffer_name ${name}_hold -net_name ${name}_hold
+        incr added
+    }
+    if {$added > 0} {
+        puts [format "%-12s %d hold buffers, hold %.1f ps, setup %.1f ps" $name $added \
+            [port_slack $port min] [port_slack $port max]]
+    }
+}
 detailed_placement
 
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+    if {[dict exists $places $name]
+        && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -81,5 +158,5 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 0
 filler_placement {DECAP* FILLER*}
 global_connect
 check_placement
-puts "after: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps (rerouted nets without parasitics)"
+report_scenes "after (rerouted nets without parasitics)"
 write_db $::env(DB_OUT)

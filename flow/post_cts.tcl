@@ -154,6 +154,42 @@ foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
 set dfi_root [$block findNet [get_full_name [get_nets dfi_clk_root*]]]
 pad_branch $dfi_root [tree_sinks $dfi_root] $target dfi_clk_root
 
+# The divider flops stay at the head of the tree, since they start the
+# divided clocks, and so does the flop that holds them. Every other ck_root
+# register gets a branch of its own, delayed to the same target, so that the
+# sequencer's paths into the divided domains, the ends of its scan chain and
+# shift mode see balanced clocks. Its one path back to the holding flop then
+# has a cycle less the delay, and the holding flop's paths into it take hold
+# buffers.
+set divider_inputs [get_pins -of_objects [get_cells u_clock_reset.*_div_q*] -filter "name == D"]
+set head_cells {}
+foreach start [get_fanin -to $divider_inputs -startpoints_only -only_cells] {
+    lappend head_cells [get_full_name $start]
+}
+set sequencer_pins {}
+set sum_x 0.0
+set sum_y 0.0
+foreach pin [get_pins -of_objects [all_registers -clock ck_root -edge_triggered] -filter "is_register_clock == 1"] {
+    set cell_name [get_full_name [get_cells -of_objects $pin]]
+    set inst [$block findInst $cell_name]
+    set clocks [lmap clock [get_property $pin clocks] {get_full_name $clock}]
+    if {$clocks ne "ck_root" || $cell_name in $head_cells} {
+        continue
+    }
+    lappend sequencer_pins $pin
+    lassign [location_of $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set count [llength $sequencer_pins]
+puts "sequencer branch: $count registers, [llength $head_cells] at the head of the tree: [lsort $head_cells]"
+insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $sequencer_pins -load_pins_on_diff_nets \
+    -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+    -buffer_name sequencer_clock -net_name sequencer_clock
+estimate_parasitics -placement
+set sequencer_net [$block findNet [get_full_name [get_nets -of_objects [lindex $sequencer_pins 0]]]]
+pad_branch $sequencer_net [tree_sinks $sequencer_net] $target sequencer_clock
+
 # apb_clk has no phase to the divided clocks in functional mode, but in shift
 # mode ck_root clocks every register through the bypass inputs. The APB
 # branch is delayed to the ctl_clk registers' arrival in shift mode, so that

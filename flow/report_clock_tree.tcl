@@ -56,8 +56,18 @@ set domains {ck_root ctl_clk dfi_clk apb_clk}
 foreach domain $domains {
     set sinks($domain) {}
 }
+# The divider flops start the divided clocks, and the flop that holds them
+# is clocked with them at the head of the tree. They count as stages of the
+# divided trees, not as ck_root sinks, and are listed apart.
+set divider_inputs [get_pins -of_objects [get_cells u_clock_reset.*_div_q*] -filter "name == D"]
+set head_cells [lmap cell [get_fanin -to $divider_inputs -startpoints_only -only_cells] {get_full_name $cell}]
+set head_pins {}
 set sink_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock == 1"]
 foreach pin $sink_pins {
+    if {[get_full_name [get_cells -of_objects $pin]] in $head_cells} {
+        lappend head_pins $pin
+        continue
+    }
     set names [lmap clock [get_property $pin clocks] {get_full_name $clock}]
     set domain [lindex [lmap name $domains {expr {$name in $names ? $name : [continue]}}] end]
     if {$domain eq ""} {
@@ -89,6 +99,13 @@ foreach domain $domains {
     if {$high - $low > $skew_limit} {
         fail [format "%s skew %.1f ps over %.0f" $domain [expr {$high - $low}] $skew_limit]
     }
+}
+puts ""
+foreach pin $head_pins {
+    puts [format "head of the tree: %-40s %7.1f ps" [get_full_name $pin] [late $pin]]
+}
+if {[llength $head_pins] != 3} {
+    fail "[llength $head_pins] registers at the head of the tree, expected the two dividers and their hold flop"
 }
 puts ""
 puts [format "insertion, ck_root pin to the latest sink  %7.1f ps (limit %.0f)" $insertion $insertion_limit]
