@@ -10,10 +10,10 @@ CHECK_DIR := $(CURDIR)/build/own-checks
 
 CHECK_RTL_FILES     ?= $(RTL_FILES)
 CHECK_SYNTH_NETLIST ?= $(RESULTS)/1_2_yosys.v
-CHECK_FINAL_NETLIST ?= $(RESULTS)/6_final.v
+CHECK_FINAL_NETLIST ?= $(ECO_RESULTS)/6_final.v
 CHECK_PLACED_DB     ?= $(RESULTS)/3_place.odb
 CHECK_CHAINS        ?= $(REPORTS)/scan_chains.txt
-CHECK_FINAL_DEF     ?= $(RESULTS)/6_final.def
+CHECK_FINAL_DEF     ?= $(ECO_RESULTS)/6_final.def
 
 # -----------------------------------------------------------------------------
 # Simulator and models
