@@ -149,10 +149,16 @@ order below.
 The synchronizer and sequencer flops are reset from the synchronized
 ``rst_n``, so from an all-X power-up the block reaches a known state as soon as
 ``rst_n`` has been low for the synchronizer depth. Because the restart edge is
-fixed, dfi_clk rises on the same ck_root edge after every release. The paths
-from the sequencer into the divided domains are synchronous but need hold
-padding, because the divided clocks arrive at their sinks later than ck_root
-arrives at the sequencer.
+fixed, dfi_clk rises on the same ck_root edge after every release.
+
+The two divider flops and the last drain stage, which holds them, are clocked
+at the head of the ck_root tree, because the divided clocks start there. Every
+other sequencer flop hangs on a delayed branch that reaches it at the mean
+arrival of the ctl_clk registers. The sequencer's paths into the divided
+domains, the ends of its scan chain and every path of shift mode then see
+balanced clocks. The drain stage into the last one has one ck_root cycle less
+the branch delay, and the last stage's paths back into the sequencer logic
+take hold buffers.
 
 Every clock gate's enable is ORed with its domain reset inside the unit, so a
 synchronous reset reaches a unit whose gate was off. After a controller reset
@@ -538,7 +544,8 @@ Total                                           420
 ==============================================  ===========  ======================================
 
 In RVT the divider flop alone takes 103 ps at 4 fF, so the budget holds only
-with SLVT on the clock path. The sinks on the ungated
+with SLVT on the clock path. The three flops at the head of the tree are
+stages of the divided trees and are not ck_root sinks in the skew figure. The sinks on the ungated
 ctl_clk see a tree buffer in place of the gate. A trial tree on the first
 floorplan proves the budget before the outline is locked.
 

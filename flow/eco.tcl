@@ -70,6 +70,28 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Clock pin slew
+# The delay buffers that balance a branch are each put in front of its sinks,
+# so the last BUFx4 drives the SRAM clock pins or the sequencer flops, with
+# up to 122 ps of slew at SS (86 ps at TT, where the limit is 60). Each driver
+# of a clock pin over 60 ps at SS becomes a BUFx16f, and the repair below
+# takes up the earlier arrival.
+set_scene func_slow
+set strong_drivers {}
+foreach pin [get_pins -of_objects [all_registers] -filter "is_register_clock == 1"] {
+    if {[get_property $pin slew_max] <= 60.0} {
+        continue
+    }
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {[string match BUF* [get_property $driver ref_name]]} {
+        dict set strong_drivers [get_full_name $driver] $driver
+    }
+}
+dict for {name driver} $strong_drivers {
+    puts "clock driver $name: [get_property $driver ref_name] to BUFx16f_ASAP7_75t_SL"
+    replace_cell $driver BUFx16f_ASAP7_75t_SL
+}
+
 # test_mode and scan_en are constant in both modes, so the timer gives their
 # nets no slew, and routing left the clock mux selects and clock gate test
 # enables over the limit. Their limits are repaired with the case analysis

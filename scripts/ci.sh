@@ -39,7 +39,7 @@ run_check() {
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
-SIGNOFF_ONLY=${SIGNOFF_ONLY:-lock,design,bench,mutants}
+SIGNOFF_ONLY=${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
 
 run_check signoff-function "SIGNOFF (PASS|OPEN|PARTIAL)" \

@@ -5,6 +5,10 @@
 include = "signoff/ddrc.limits.toml"
 design  = "design.json"
 
+# The exception audit times each of the 2,048 ports alone, about one every
+# three seconds on 97,000 cells, and needs some 100 minutes a mode.
+patience = 3
+
 # The layout is the routed database after the timing ECO (make eco).
 [files]
 synth = "build/ddrc/results/asap7/ddrc/base/1_2_yosys.v"
