@@ -35,7 +35,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final gds eco views clock-report signoff early ci-flow \
+.PHONY: synth floorplan place cts route final gds eco views image clock-report signoff early ci-flow \
         check-floorplan eqcheck model sim clean
 
 # -----------------------------------------------------------------------------
@@ -121,6 +121,12 @@ views: eco
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/ddrc.v
 	cp constraints/ddrc_func.sdc constraints/ddrc_shift.sdc $(VIEWS)/
 	ls -l $(VIEWS)
+
+# Picture of the routed layout for the README, drawn by OpenROAD's own viewer
+image: eco
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(ECO_RESULTS)/6_final.def IMAGE_OUT=$(CURDIR)/doc/layout.png \
+	    openroad -no_init -exit flow/layout_image.tcl > $(ECO_LOGS)/layout_image.log 2>&1 \
+	    || (tail -5 $(ECO_LOGS)/layout_image.log; exit 1)
 
 # Clock tree figures at SS and FF from the database after the ECO
 clock-report: eco
