@@ -55,7 +55,8 @@
       "+test=finding9",
       "+test=finding10",
       "+test=finding11",
-      "+test=starve"
+      "+test=starve",
+      "+test=starve_bank"
     ]
   },
   "spec": "doc/plan.rst",

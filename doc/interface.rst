@@ -616,5 +616,8 @@ Bank queues and ports
 Entries to different lines of one bank may issue in any order. Open-row hits
 are served first, and an entry older than age_cap cycles is served before any
 hit. Requests of different ports to one bank queue enter it one per cycle,
-round-robin over the ports whose target queue has space. A full bank queue
-stalls only the ports whose next request targets it.
+round-robin over the ports whose target queue has space. A port that took
+part in a grant and lost is served before every port that did not, so a
+steady stream of one port to a bank cannot hold off another port's request
+to the same bank. A full bank queue stalls only the ports whose next request
+targets it.

@@ -88,6 +88,8 @@ module port_crossbar
   // space flag then still holds when the request is presented, so requests
   // for full banks never block the others.
   logic [PORTS-1:0]     req_candidate;
+  logic [PORTS-1:0]     req_waiting;
+  logic [PORTS-1:0]     req_first;
   logic [PORTS-1:0]     req_grant;
   logic [PORT_BITS-1:0] req_port;
   logic [PORT_BITS-1:0] req_last;
@@ -100,10 +102,23 @@ module port_crossbar
     end
   end
 
+  // A port that took part in a grant and lost is waiting, and waiting ports
+  // go first. With one pointer for all banks, a port whose bank was free
+  // only in cycles where the pointer favoured another port of that bank was
+  // otherwise passed over for thousands of cycles.
   assign bank_free      = ~|(bank_req_valid & ~bank_req_ready);
-  assign req_grant      = round_robin(req_candidate, req_last) & {PORTS{bank_free}};
+  assign req_first      = |(req_candidate & req_waiting) ? (req_candidate & req_waiting) : req_candidate;
+  assign req_grant      = round_robin(req_first, req_last) & {PORTS{bank_free}};
   assign req_port       = encode(req_grant);
   assign port_req_ready = req_grant;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      req_waiting <= '0;
+    end else if (bank_free) begin
+      req_waiting <= (req_waiting | req_candidate) & ~req_grant;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
