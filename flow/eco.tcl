@@ -109,6 +109,32 @@ foreach mode {func shift} value {0 1} {
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 repair_timing -setup
 
+# Input port buffers
+# Timing repair can take out the buffer at an input port, which then meets
+# logic directly. Each data input whose net reaches anything but one buffer
+# or inverter gets a buffer back beside its pin.
+foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in {ck_root apb_clk test_mode scan_en}} {
+        continue
+    }
+    set bterm [$block findBTerm $name]
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] == 0} {
+        continue
+    }
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] == 1 && [regexp {^(BUF|INV)} [$master getName]]} {
+        continue
+    }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [[$bterm getNet] getName]] \
+        -location [list [expr {[$pin_box xCenter] / double([$block getDbUnitsPerMicron])}] \
+                        [expr {[$pin_box yCenter] / double([$block getDbUnitsPerMicron])}]] \
+        -buffer_name [regsub -all {[^A-Za-z0-9]+} $name _]input -net_name [regsub -all {[^A-Za-z0-9]+} $name _]input
+    puts "input buffer restored at $name"
+}
+
 # Output hold in shift mode
 # The ck_root chain ends on a sequencer flop that is clocked about 150 ps
 # ahead of the mean register arrival, which the port budgets count from.
