@@ -55,8 +55,7 @@
       "+test=finding9",
       "+test=finding10",
       "+test=finding11",
-      "+test=starve",
-      "+test=starve_bank"
+      "+test=starve"
     ]
   },
   "spec": "doc/plan.rst",

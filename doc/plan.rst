@@ -622,10 +622,9 @@ Test            Traffic and what it shows
 ``finding10``   four ports hammering one row of bank 0 while refresh falls due
 ``finding11``   illegal 256-beat bursts, then legal traffic on the same port
 ``starve``      one write waiting in one bank while reads stream to two
-                others, and the reverse
-``starve_bank`` one read of port 3 to a bank that port 2 streams reads to,
-                while ports 0 and 1 stream to two others, with its latency
-                held to 416 ctl_clk cycles
+                others, and the reverse, then one read of port 3 to a bank
+                that port 2 streams reads to while ports 0 and 1 stream to
+                two others, with its latency held to 416 ctl_clk cycles
 ==============  ==============================================================
 
 The workload run prints ``FIGURE line_cycles N``, the ctl_clk cycles per
