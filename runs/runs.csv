@@ -9,3 +9,5 @@ eco-q4-second,2026-12-20,4,timing ECO on the second routed run,82139,18334,11148
 eco-q4-third,2026-12-20,4,timing ECO on the third routed run,81617,18334,98266,14273,see record,0.0,0.0,met (func); -48 (shift FF),4 at global route,0,eco-first.rst
 eco-q4-fourth,2026-12-20,4,timing ECO on the fourth routed run with the divider on QN and three ctl_clk muxes,81895,18334,97249,14198,60.1,0.0,0.0,met (func SS and FF) with shift not run,2 at global route,0,clock-tree-second.rst
 eco-q4-fifth,2026-12-20,4,routed; sign-off without the exception audit,81887,18334,97241,14198,59.9,35.6 (SS func),0.0,-33.2 (shift FF),see eco record,0,signoff-second.rst
+eco-q4-sixth,2026-12-20,4,routed; whole sign-off in both modes,81887,18334,97723,14254,60.1,5.8 (SS func),0.0,12.6 (FF),see eco record,0,signoff-third.rst
+eco-q4-seventh,2026-12-20,4,routed with the crossbar fix; layout and timing checks,81859,18338,98597,14279,60.2,12.9 (SS func),0.0,12.4 (FF),see eco record,0,signoff-third.rst

@@ -5,9 +5,10 @@
 include = "signoff/ddrc.limits.toml"
 design  = "design.json"
 
-# The exception audit times each of the 2,048 ports alone, about one every
-# three seconds on 97,000 cells, and needs some 100 minutes a mode.
-patience = 3
+# The exception audit times each of the 2,048 ports alone, twice in each
+# mode. On 98,000 cells it took 114 minutes in shift mode and 162 in
+# functional mode, against a time-out of 60 minutes times the patience.
+patience = 6
 
 # The layout is the routed database after the timing ECO (make eco).
 [files]
