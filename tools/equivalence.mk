@@ -1,5 +1,5 @@
 # =============================================================================
-# eqcheck.mk  equivalence of the CI netlists to the RTL
+# equivalence.mk  equivalence of the CI netlists to the RTL
 # =============================================================================
 
 # -----------------------------------------------------------------------------
@@ -67,7 +67,9 @@ endef
 # Both netlists are proved as they lie after the CI flow, which the target
 # does not rerun. The placed netlist carries the swapped and stitched scan
 # flops, so scan_out is left out of both sides.
-.PHONY: eqcheck eqcheck-synth eqcheck-placed
+.PHONY: equivalence eqcheck eqcheck-synth eqcheck-placed
+
+equivalence: eqcheck
 
 eqcheck: eqcheck-synth eqcheck-placed
 
