@@ -36,7 +36,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place cts route final gds eco views image clock-report signoff early ci-flow \
-        check-floorplan eqcheck model sim clean
+        check-floorplan equivalence model sim clean
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -183,7 +183,7 @@ check-floorplan: $(BUILD)/placed.def
 
 -include model/model.mk
 -include tools/sim.mk
--include tools/eqcheck.mk
+-include tools/equivalence.mk
 -include tools/checks.mk
 
 clean:

@@ -45,7 +45,7 @@ SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
 run_check signoff-function "SIGNOFF (PASS|OPEN|PARTIAL)" \
     signoff run signoff/ddrc.toml --only "$SIGNOFF_ONLY" -j "$SIGNOFF_JOBS" --out build/signoff/ci
 run_check flow-to-placement "" make ci-flow
-run_check equivalence "" make eqcheck
+run_check equivalence "" make equivalence
 run_check early-signoff "SIGNOFF (PASS|OPEN|PARTIAL)" make early
 run_check floorplan-targets "" make check-floorplan
 run_check own-checks "" make check-scan-placed check-xstate-rtl check-xstate-synth check-phase-synth

@@ -109,7 +109,7 @@ target runs the stages before it.
 | `make image`         | the layout picture in `doc/layout.png`                               |
 | `make early`         | the early sign-off run on the placed DEF                             |
 | `make ci-flow`       | synthesis to legal placement, with the flow's own checks             |
-| `make eqcheck`       | equivalence of the synthesized and placed netlists to the RTL        |
+| `make equivalence`   | equivalence of the synthesized and placed netlists to the RTL        |
 | `make own-checks`    | scan shift, four-state reset, divider phase and SLVT share           |
 | `make model`         | the Murphi models of line ordering and the arbiter loop              |
 | `make sim`           | the testbench in the simulator (`make sim-verilator` in Verilator)   |
