@@ -80,8 +80,9 @@ and a run record. The frozen floorplan has the following outline (run
 Sign-off is the installed `signoff` command, configured in `signoff/`
 (`signoff run signoff/ddrc.toml`); only its SIGNOFF PASS counts as signed
 off. A whole run took 197 minutes on this block, most of it in the exception
-audit of the functional mode, so the configuration sets `patience = 6`. The synthesis, layout, simulation and equivalence tools, their versions
-and the step each one runs are listed in `tools/README.rst`. Besides them the
+audit of the functional mode, so the configuration sets `patience = 6`. The
+synthesis, layout, simulation and equivalence tools, their versions and the
+step each one runs are listed in `tools/README.rst`. Besides them the
 build needs OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform
 (`$FLOW_HOME`, `$PDK_ROOT`), Verilator (used by the sign-off command), KLayout
 for the GDS merge and pictures, and rumur for the protocol models.
