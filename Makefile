@@ -8,6 +8,8 @@ FLOW_HOME   ?= /opt/orfs/flow
 
 export NUM_CORES
 
+COMMA := ,
+
 RTL_FILES := rtl/ddrc_pkg.sv $(filter-out rtl/ddrc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SYNTH_SDC := constraints/ddrc_func.sdc
 
@@ -109,14 +111,25 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_INPUTS)
 # corner and the SDC of both modes. Each timing view is written in a session
 # of its own corner. The models come from the SDC without set_driving_cell,
 # whose slow cell would enter every arc from a clock port.
-VIEWS       := $(CURDIR)/build/views
-LAYOUT_RUN  ?= eco-q4-eighth
-VIEWS_INPUT  = DB_IN=$(ECO_RESULTS)/6_final.odb SPEF_IN=$(ECO_RESULTS)/6_final.spef \
-               VIEWS_DIR=$(VIEWS) LAYOUT_RUN=$(LAYOUT_RUN)
+# VIEWS_RESULTS names the layout: the release's by default, the crossbar
+# ECO's for views-eco-crossbar.
+VIEWS         ?= $(CURDIR)/build/views
+LAYOUT_RUN    ?= eco-q4-eighth
+VIEWS_RESULTS ?= $(ECO_RESULTS)
+VIEWS_INPUT    = DB_IN=$(VIEWS_RESULTS)/6_final.odb SPEF_IN=$(VIEWS_RESULTS)/6_final.spef \
+                 VIEWS_DIR=$(VIEWS) LAYOUT_RUN=$(LAYOUT_RUN)
 VIEWS_TIMER  = $(OPENROAD_EXE) -threads $(NUM_CORES) -no_init -exit flow/views.tcl
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
 views: eco
+	$(MAKE) --no-print-directory views-write
+
+views-eco-crossbar: eco-crossbar-layout
+	$(MAKE) --no-print-directory views-write VIEWS=$(CURDIR)/build/views-eco-crossbar \
+	    VIEWS_RESULTS=$(XBAR_RESULTS) LAYOUT_RUN=eco-crossbar
+
+.PHONY: views-write views-eco-crossbar
+views-write:
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/logs
 	grep -v set_driving_cell constraints/ddrc_func.sdc > $(VIEWS)/logs/ddrc_func_no_driver.sdc
@@ -133,17 +146,17 @@ views: eco
 	    LIB_OUT=$(VIEWS)/ddrc_$$corner.lib MODEL_SDC=$(VIEWS)/ddrc_$${corner}_model.sdc \
 	    $(VIEWS_INPUT) $(VIEWS_TIMER) > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
 	done
-	DB_IN=$(ECO_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) $(OPENROAD_EXE) -no_init -exit flow/views_physical.tcl \
+	DB_IN=$(VIEWS_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) $(OPENROAD_EXE) -no_init -exit flow/views_physical.tcl \
 	    > $(VIEWS)/logs/physical.log 2>&1 || { tail -5 $(VIEWS)/logs/physical.log; exit 1; }
-	cp $(ECO_RESULTS)/6_final.odb $(VIEWS)/ddrc.odb
+	cp $(VIEWS_RESULTS)/6_final.odb $(VIEWS)/ddrc.odb
 	# The flow's GDS holds the SRAMs as empty cells, since the platform has no
 	# layout of them. Their LEF abstracts are drawn into those cells.
-	python3 scripts/merge_macro_abstracts.py --gds-in $(ECO_RESULTS)/6_final.gds --gds-out $(VIEWS)/ddrc.gds \
+	python3 scripts/merge_macro_abstracts.py --gds-in $(VIEWS_RESULTS)/6_final.gds --gds-out $(VIEWS)/ddrc.gds \
 	    --tech-lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	    --work $(VIEWS)/logs $(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeram7_256x32.lef
 	# ASAP7 has one RC set, so both extraction corners get the flow's SPEF.
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/ddrc_slow.spef
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/ddrc_fast.spef
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/ddrc_slow.spef
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/ddrc_fast.spef
 	cp constraints/ddrc_func.sdc constraints/ddrc_shift.sdc $(VIEWS)/
 	python3 scripts/check_views.py --views $(VIEWS) --run $(LAYOUT_RUN) --commit $$(git describe --always --dirty) \
 	    --macro-lef $(PLATFORM_LEF)/fakeram_256x128.lef --macro-lef $(PLATFORM_LEF)/fakeram7_256x32.lef
@@ -171,41 +184,83 @@ views-check:
 	done; \
 	if [ $$failed -ne 0 ]; then echo "VIEWS CHECK FAIL"; exit 1; fi; echo "VIEWS CHECK PASS"
 
-# Picture of the routed layout for the README, drawn by OpenROAD's own viewer
-image: eco
-	QT_QPA_PLATFORM=offscreen DEF_IN=$(ECO_RESULTS)/6_final.def IMAGE_OUT=$(CURDIR)/doc/layout.png \
-	    openroad -no_init -exit flow/layout_image.tcl > $(ECO_LOGS)/layout_image.log 2>&1 \
-	    || (tail -5 $(ECO_LOGS)/layout_image.log; exit 1)
+# The ECO's views against the whole sign-off of the ECO's configuration
+.PHONY: views-check-eco-crossbar
+views-check-eco-crossbar:
+	$(MAKE) --no-print-directory views-check VIEWS_CHECK=$(CURDIR)/build/views-eco-crossbar \
+	    SIGNOFF_REPORT=$(CURDIR)/build/signoff/ddrc_eco_crossbar/report.json
 
-# Clock tree figures at SS and FF from the database after the ECO, kept as
-# a committed report. A missed limit at either corner fails the target.
-CLOCK_REPORT := $(CURDIR)/runs/clock-tree-report.txt
+# Picture of the routed layout for the README, drawn by OpenROAD's own viewer.
+# The ECO's picture marks the patch's cells in place of the crossbar's.
+define layout_image
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(1)/6_final.def IMAGE_OUT=$(CURDIR)/$(2) MARK_PATTERNS="$(3)" \
+	    openroad -no_init -exit flow/layout_image.tcl > $(4)/layout_image.log 2>&1 \
+	    || (tail -5 $(4)/layout_image.log; exit 1)
+endef
+
+image: eco
+	$(call layout_image,$(ECO_RESULTS),doc/layout.png,,$(ECO_LOGS))
+
+image-eco-crossbar: eco-crossbar-layout
+	$(call layout_image,$(XBAR_RESULTS),doc/layout-eco-crossbar.png,eco_crossbar_* u_crossbar.req_low_first*,$(XBAR_LOGS))
+
+# Clock tree figures at SS and FF from the routed database, kept as a
+# committed report. A missed limit at either corner fails the target.
+# $(call clock_report,RESULTS,REPORTS,REPORT,LAYOUT)
+define clock_report
+	failed=0; for corner in slow fast; do \
+	    CORNER=$$corner DB_IN=$(1)/6_final.odb SDC_IN=$(CURDIR)/$(SYNTH_SDC) SPEF_IN=$(1)/6_final.spef \
+	    $(OPENROAD_EXE) -threads $(NUM_CORES) -no_init -exit flow/report_clock_tree.tcl > $(2)/clock_tree_$$corner.txt 2>&1 || failed=1; \
+	done; \
+	{ echo "Generated by make $@ (flow/report_clock_tree.tcl) from $(4)."; \
+	  for corner in slow fast; do \
+	      echo; grep -v -E "^(read |generated-by|\[INFO)" $(2)/clock_tree_$$corner.txt; \
+	  done; } > $(3); \
+	cat $(3); exit $$failed
+endef
 
 clock-report: eco
-	failed=0; for corner in slow fast; do \
-	    CORNER=$$corner DB_IN=$(ECO_RESULTS)/6_final.odb SDC_IN=$(CURDIR)/$(SYNTH_SDC) SPEF_IN=$(ECO_RESULTS)/6_final.spef \
-	    $(OPENROAD_EXE) -threads $(NUM_CORES) -no_init -exit flow/report_clock_tree.tcl > $(ECO_REPORTS)/clock_tree_$$corner.txt 2>&1 || failed=1; \
-	done; \
-	{ echo "Generated by make clock-report (flow/report_clock_tree.tcl) from layout run $(LAYOUT_RUN), database after the ECO."; \
-	  for corner in slow fast; do \
-	      echo; grep -v -E "^(read |generated-by|\[INFO)" $(ECO_REPORTS)/clock_tree_$$corner.txt; \
-	  done; } > $(CLOCK_REPORT); \
-	cat $(CLOCK_REPORT); exit $$failed
+	$(call clock_report,$(ECO_RESULTS),$(ECO_REPORTS),$(CURDIR)/runs/clock-tree-report.txt,layout run $(LAYOUT_RUN)$(COMMA) database after the ECO)
+
+clock-report-eco-crossbar: eco-crossbar-layout
+	$(call clock_report,$(XBAR_RESULTS),$(XBAR_REPORTS),$(CURDIR)/runs/clock-tree-report-eco-crossbar.txt,the crossbar ECO's database (variant eco-crossbar))
+
+.PHONY: image-eco-crossbar clock-report-eco-crossbar
 
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# The whole sign-off on the layout after the ECO, then the own scripts on
-# the same build. Both run to the end, and either failing fails the target.
-# SIGNOFF_FLAGS=--release applies the release bars.
-SIGNOFF_JOBS  ?= 8
-SIGNOFF_FLAGS ?=
+# The whole sign-off of each configuration in SIGNOFF_CONFIGS, side by side,
+# with the own scripts on each layout run meanwhile: signoff/ddrc.toml on
+# the release layout after the timing ECO, signoff/ddrc_eco_crossbar.toml on
+# the crossbar ECO's layout. All run to the end, and any failing fails the
+# target. SIGNOFF_FLAGS=--release applies the release bars, --record renews
+# the record of the configurations named. SIGNOFF_JOBS is for each run.
+SIGNOFF_JOBS    ?= 6
+SIGNOFF_FLAGS   ?=
+SIGNOFF_CONFIGS ?= ddrc ddrc_eco_crossbar
+SIGNOFF_LOGS    := $(CURDIR)/build/signoff-logs
 
-signoff: eco
-	status=0; \
-	signoff run signoff/ddrc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k check-floorplan clock-report own-checks || status=1; \
+SIGNOFF_BUILD_ddrc              := eco
+SIGNOFF_BUILD_ddrc_eco_crossbar := eco-crossbar-layout eco-source
+SIGNOFF_OWN_ddrc                := check-floorplan clock-report own-checks
+SIGNOFF_OWN_ddrc_eco_crossbar   := own-checks-eco-crossbar
+
+signoff: $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_BUILD_$(config)))
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	status=0; pids=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    test -f signoff/$$config.toml || { echo "SIGNOFF no configuration signoff/$$config.toml"; exit 1; }; \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	$(MAKE) --no-print-directory -k $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_OWN_$(config))) \
+	    > $(SIGNOFF_LOGS)/own-checks.log 2>&1 || status=1; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do echo "== signoff/$$config.toml"; cat $(SIGNOFF_LOGS)/$$config.log; done; \
+	echo "== own scripts"; cat $(SIGNOFF_LOGS)/own-checks.log; \
 	exit $$status
 
 $(BUILD)/placed.def: $(RESULTS)/3_place.odb
@@ -266,8 +321,14 @@ endef
 
 .PHONY: eco-source eco-sim eco-sim-verilator eco-tree eco-synth eco-signoff
 
+# The design description of the patched copy names its files by their path
+# from the root, as the ECO's sign-off configuration reads it.
+ECO_DESIGN := $(ECO_DIR)/design.json
+
 eco-source:
 	$(call eco_copy,$(ECO_SOURCE),rtl tb design.json)
+	python3 scripts/eco_design.py --design design.json --folder $(patsubst $(CURDIR)/%,%,$(ECO_SOURCE)) \
+	    --out $(ECO_DESIGN)
 
 eco-sim: eco-source
 	$(ECO_SIM) sim
@@ -411,6 +472,20 @@ eco-crossbar-scan:
 eco-crossbar-equivalence: eco-tree
 	$(MAKE) --no-print-directory -C $(ECO_TREE) equivalence-netlist NETLIST_NAME=eco-crossbar \
 	    NETLIST_FILE=$(XBAR_RESULTS)/6_final.v
+
+# The own scripts on the ECO layout: its clock report, the DEF comparison,
+# scan shift of the ECO netlist, four-state reset of the patched RTL and its
+# synthesis, divider phase of that synthesis and of the ECO netlist, cell
+# shares, and the ECO netlist against the patched RTL
+XBAR_CHECKS = CHECK_DIR=$(CURDIR)/build/own-checks-eco-crossbar \
+              CHECK_RTL_FILES="$(addprefix $(ECO_SOURCE)/,$(RTL_FILES))" CHECK_SYNTH_NETLIST=$(XBAR_SYNTH) \
+              CHECK_FINAL_NETLIST=$(XBAR_RESULTS)/6_final.v CHECK_CHAINS=$(XBAR_CHAINS) \
+              CHECK_FINAL_DEF=$(XBAR_RESULTS)/6_final.def
+
+.PHONY: own-checks-eco-crossbar
+own-checks-eco-crossbar: clock-report-eco-crossbar eco-crossbar-compare eco-crossbar-equivalence
+	$(MAKE) --no-print-directory -k $(XBAR_CHECKS) check-scan-final check-xstate-rtl check-xstate-synth \
+	    check-phase-synth check-phase-final check-slvt
 
 # Sign-off checks on the ECO layout, from a scratch copy of the patched tree
 # whose files name the variant's netlist, DEF and GDS. The release

@@ -16,7 +16,9 @@ source [file join [file dirname [info script]] m7_reserve.tcl]
 
 # Units by the names of their registers, one highlight colour each. The
 # crossbar takes the selection colour, since the viewer has eight groups.
-# Logic cells lost their module names in synthesis and stay grey.
+# Logic cells lost their module names in synthesis and stay grey. With
+# MARK_PATTERNS (an ECO's cells), only those are coloured, in one highlight
+# group with a label of their own, and the units keep their labels.
 set units {
     u_port*          0  {}
     u_bank*          1  {bank machines}
@@ -26,7 +28,13 @@ set units {
     u_read_buffer*   5  {read buffer}
     u_apb*           6  {APB registers}
     u_clock_reset*   7  {clock and reset}
-    u_crossbar*      -  {crossbar}
+}
+if {![info exists ::env(MARK_PATTERNS)]} {
+    set ::env(MARK_PATTERNS) ""
+}
+set marks $::env(MARK_PATTERNS)
+if {$marks eq ""} {
+    lappend units u_crossbar* - {crossbar}
 }
 
 # Each label stands at the mean position of its unit's cells, and each AXI
@@ -54,6 +62,31 @@ foreach {pattern group text} $units {
         set label [expr {$text eq "" ? "AXI port [string index $prefix end]" : $text}]
         lappend labels [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}] $label
     }
+}
+
+# The marked cells are counted, and each pattern must match. Their label
+# stands beside the mean of their positions.
+set marked 0
+set sum_x 0.0
+set sum_y 0.0
+foreach pattern $marks {
+    set matched 0
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            set box [$inst getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr matched
+        }
+    }
+    if {$matched == 0} {
+        error "no cells named $pattern"
+    }
+    incr marked $matched
+}
+if {$marked > 0} {
+    lappend labels [expr {$sum_x / $marked / $dbu}] [expr {$sum_y / $marked / $dbu - 6.0}] "crossbar ECO, $marked cells"
+    puts "marked $marked cells"
 }
 
 # Each group of pins is marked by a ruler just outside its die edge, since
@@ -119,11 +152,17 @@ proc draw {units labels rulers} {
     gui::set_display_controls "Rulers" visible true
     gui::set_display_controls "Misc/Highlight selected" visible true
 
-    foreach {pattern group text} $units {
-        if {$group eq "-"} {
-            select -name $pattern -type Inst
-        } else {
-            select -name $pattern -type Inst -highlight $group
+    if {$::env(MARK_PATTERNS) ne ""} {
+        foreach pattern $::env(MARK_PATTERNS) {
+            select -name $pattern -type Inst -highlight 1
+        }
+    } else {
+        foreach {pattern group text} $units {
+            if {$group eq "-"} {
+                select -name $pattern -type Inst
+            } else {
+                select -name $pattern -type Inst -highlight $group
+            }
         }
     }
     foreach {x y text} $labels {

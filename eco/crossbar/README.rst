@@ -83,6 +83,32 @@ Target                   Work
                          into ``tree/build/so-func``
 =======================  ===================================================
 
+The layout of the ECO is made on the routed database of release 1.0.1 by the
+targets in the following table (Run record of the crossbar ECO on the routed
+layout gives the method).
+
+================================  ============================================
+Target                            Work
+================================  ============================================
+``eco-crossbar-layout``           the patch found, placed, routed and
+                                  repaired, as the variant ``eco-crossbar``
+``eco-crossbar-compare``          cells and wires changed between the DEFs
+``eco-crossbar-timing``           slack before and after, both modes, SS, FF
+``eco-crossbar-equivalence``      ECO netlist against the patched RTL
+``eco-crossbar-scan``             scan shift of every chain of the ECO netlist
+``own-checks-eco-crossbar``       the own scripts on the ECO layout
+``clock-report-eco-crossbar``     clock tree figures of the ECO layout
+``views-eco-crossbar``            hand-off views of the ECO layout
+``image-eco-crossbar``            picture with the patch's cells marked
+================================  ============================================
+
+The sign-off configuration ``signoff/ddrc_eco_crossbar.toml`` reads the
+patched RTL and bench from ``build/eco-crossbar/src`` through the design
+description that ``eco-source`` writes beside it, the synthesis of the
+patched tree and the ECO's DEF and GDS. Its ``[frozen]`` section compares the
+ECO layout with the release database it starts from. ``make signoff`` runs it
+beside ``signoff/ddrc.toml``.
+
 ``ECO_PATCHES`` selects a subset of the patches, with an ``ECO_DIR`` of its
 own. ``ECO_PATCHES=eco/crossbar/bench.patch`` runs the new bench against the
 frozen RTL.

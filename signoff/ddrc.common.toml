@@ -1,0 +1,131 @@
+# ==============================================================================
+# ddrc.common.toml  sign-off settings shared by the release and the ECO layout
+# ==============================================================================
+#
+# Modes, macros, inserted scan, port budgets, crossings and structure
+# allowances follow the implementation, which the crossbar ECO does not
+# change. signoff/ddrc.toml and signoff/ddrc_eco_crossbar.toml include them.
+
+# The exception audit times each of the 2,048 ports alone, twice in each
+# mode. On 98,000 cells it took 114 minutes in shift mode and 162 in
+# functional mode, against a time-out of 60 minutes times the patience.
+patience = 6
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ddrc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ddrc_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# ------------------------------------------------------------------------------
+# Scan, added by the layout flow
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after the first global placement"
+
+# ------------------------------------------------------------------------------
+# Scan port budgets in functional mode
+# ------------------------------------------------------------------------------
+
+# The specification budgets the scan ports in shift mode only. In functional
+# mode they keep the same 30% of the clock of their chain, so that no path
+# from or to them is left untimed.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0, 30]
+output_pct = [0, 30]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+
+# ------------------------------------------------------------------------------
+# Asynchronous inputs
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+reason = "controller reset pin, asynchronous, enters a two-flop synchronizer on ck_root"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["apb_presetn"]
+reason = "APB reset pin, asynchronous, enters a two-flop synchronizer on the APB clock"
+
+# ------------------------------------------------------------------------------
+# Controller reset state into the APB domain
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clock_reset.domain_reset_q"]
+reason = "the sequencer's reset state is a level that enters one two-flop synchronizer in the APB domain"
+
+# ------------------------------------------------------------------------------
+# APB configuration copy
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_apb.config_request_q", "u_apb.status_seen_q"]
+gated_by = ["u_clock_reset.ctl_reset_q", "u_clock_reset.domain_reset_q"]
+reason   = "configuration request and status seen toggles enter ctl_clk through two-flop synchronizers, which the ctl_clk domain reset clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.config_ack_q", "u_apb.status_toggle_q"]
+reason = "configuration acknowledge and status toggles enter the APB domain through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.apb_timing", "u_apb.apb_mr*", "u_apb.apb_mrw_address", "u_apb.apb_mrw_data",
+          "u_apb.apb_mrw_sequence", "u_apb.apb_zq_sequence", "u_apb.reload_copy_q"]
+reason = "held by the APB side from the request toggle until the acknowledge returns, and copied only while the synchronized request differs from the acknowledge"
+
+# ------------------------------------------------------------------------------
+# Controller status copy
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.status_snapshot_q"]
+reason = "the snapshot is held until the APB side has seen its toggle, and taken only while the synchronized toggle differs from the seen bit"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["dfi_cs_p1", "dfi_cs_p3"]
+reason = "commands start only on phases 0 and 2, and the second phase of every command has CS low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi*_araddr[30]", "axi*_araddr[31]", "axi*_awaddr[30]", "axi*_awaddr[31]"]
+reason = "address bits 31 and 30 are not decoded by the address map"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi*_wlast"]
+reason = "each port counts W beats from AWLEN, and WLAST is read only by a bench assertion"
