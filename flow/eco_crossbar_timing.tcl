@@ -53,6 +53,19 @@ foreach scene $scenes {
         [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
 
+# The worst path of the whole layout in each scene, by its ends
+foreach scene $scenes {
+    foreach side {max min} {
+        set path [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack] 0]
+        if {$path eq ""} {
+            utl::error FLW 952 "no $side path in $scene"
+        }
+        puts [format "%s: %-10s %s worst path %7.1f ps from %s to %s" $label $scene \
+            [expr {$side eq "max" ? "setup" : "hold "}] [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Paths through the patched logic
 # -----------------------------------------------------------------------------
