@@ -15,3 +15,21 @@ ddrc,setup_slack_ns,0.019734
 ddrc,synth_cells,81859
 ddrc,timed_endpoints,76078
 ddrc,wire_length_um,732956
+ddrc_eco_crossbar,bench_line_cycles,8
+ddrc_eco_crossbar,bench_read_window_end_ns,10632.7
+ddrc_eco_crossbar,bench_read_window_start_ns,6077.9
+ddrc_eco_crossbar,bench_starve_bank_read_cycles,306
+ddrc_eco_crossbar,bench_starve_bank_write_cycles,51
+ddrc_eco_crossbar,cell_area_um2,14289.8
+ddrc_eco_crossbar,core_area_um2,35685.7
+ddrc_eco_crossbar,die_area_um2,37406.9
+ddrc_eco_crossbar,excepted_endpoints,708
+ddrc_eco_crossbar,exceptions,16
+ddrc_eco_crossbar,hold_slack_ns,0.011807
+ddrc_eco_crossbar,max_delays_ns,1.66656
+ddrc_eco_crossbar,period_ns,0.555556
+ddrc_eco_crossbar,power_mw,49.7536
+ddrc_eco_crossbar,setup_slack_ns,0.020426
+ddrc_eco_crossbar,synth_cells,81540
+ddrc_eco_crossbar,timed_endpoints,76078
+ddrc_eco_crossbar,wire_length_um,734863
