@@ -244,9 +244,13 @@ with the ECO.
        becomes PORTS x T_e + 2 x PORTS - 1, 2,235 cycles at the reset
        values (corrected by review case R1).
      - crossbar wait checker with the new rule, in every RTL run of the
-       patched copy in both simulators (Crossbar ECO, RTL and bench)
-     - fixed in the release 1.1 patch, reviewed; release 1.0.1 keeps
-       the case
+       patched copy in both simulators (Crossbar ECO, RTL and bench); the
+       whole sign-off of the ECO layout, run ``signoff-seventh``: bench
+       16 of 16 with ``starve`` (306 and 51 cycles against 833 and 377),
+       gate-level 24 of 24 on the ECO netlist, SIGNOFF PASS
+     - fixed on the ECO layout (``signoff-seventh``); closed with release
+       1.1 once its comparing run with the release bars passes; release
+       1.0.1 keeps the case
    * - 19, test
      - The sign-off bench cannot see case 19, because the checker looks
        inside the design and runs only in the project's own RTL runs.

@@ -415,6 +415,49 @@ branches, third tree", section Run).
 A change to either SDC needs the ECO to run again, and the views
 must be built from its result.
 
+Release 1.1: crossbar ECO
+=========================
+
+Release 1.1 is release 1.0.1 with one functional ECO on its routed database:
+the line request arbiter of the port crossbar grants the port granted least
+recently (interface specification, section Bank queues and ports). The
+patch, its layout and its checks are given in the run record of the crossbar
+ECO. The following table gives what the SoC takes again and what stays.
+
+============================  ================================================
+Item                          Release 1.1 against release 1.0.1
+============================  ================================================
+Ports, pins, pin order        unchanged: the ECO's sign-off configuration
+                              holds them frozen against the release database
+                              and found no change (run ``signoff-seventh``)
+Die and core outline          unchanged, checked the same way
+M7 bands, supply pins, grid   unchanged: the special nets, blockages and
+                              pins of the DEF are byte for byte those of
+                              release 1.0.1, and none of the 3,912 M7 signal
+                              segments (3,896 before) lies in a band
+                              (``scripts/boundary_pins.py``)
+Placement                     unchanged but for the crossbar's cells: 147
+                              removed, 123 added, none moved
+Clock tree                    unchanged but for six ctl_clk sinks: the six
+                              new arbiter flops take the sites and the clock
+                              leaf of the six they replace
+Netlist, SPEF, DEF, GDS,      taken again from ``make views-eco-crossbar``
+Liberty models, hand-off SDC  (``build/views-eco-crossbar``)
+LEF abstract                  the same file, byte for byte, as release
+                              1.0.1's (``make views`` and ``make
+                              views-eco-crossbar``), so the SoC's floorplan
+                              keeps it
+Constraints                   unchanged: the same functional and shift SDC
+============================  ================================================
+
+The clock figures at the boundary move by 0.3 ps at most (``make
+clock-report-eco-crossbar``, ``runs/clock-tree-report-eco-crossbar.txt``):
+``ctl_clk_out`` stands +27.9 ps from its port registers at SS (+27.8 in
+release 1.0.1) and +12.6 ps at FF, ``dfi_clk_out`` +22.8 and +14.7 ps, and
+insertion is 397.9 ps at SS against 420. Port budgets and their clocks are
+the same, so a top that met timing with release 1.0.1's views needs only
+the new views read again and its timing run again.
+
 Hand-off views
 ==============
 
@@ -469,6 +512,24 @@ Netlist, SPEF, func    FF      +196.1 (+194.8)  +12.9 (+12.3)    sign-off
 Netlist, SPEF, shift   FF      +1004.4          +11.3 (+12.3)    sign-off
                                (+1004.6)
 Liberty model, func    FF      +196.8 (+194.8)  +11.5 (+13.1)    sign-off, ports
+=====================  ======  ===============  ===============  ==============
+
+For release 1.1, ``make views-eco-crossbar`` builds the same views from the
+ECO's database into ``build/views-eco-crossbar`` (manifest layout run
+``eco-crossbar``), and ``make views-check-eco-crossbar`` compares them with
+the whole sign-off of the ECO's configuration (run ``signoff-seventh``). All
+twelve figures agree, the widest gap 3.1 ps, as the following table gives.
+
+=====================  ======  ===============  ===============  ==============
+View                   Corner  Setup (ps)       Hold (ps)        Compared with
+=====================  ======  ===============  ===============  ==============
+Netlist, SPEF, func    SS      +18.8 (+20.4)    +44.7 (+43.6)    sign-off
+Netlist, SPEF, shift   SS      +877.1 (+878.3)  +44.7 (+43.6)    sign-off
+Liberty model, func    SS      +20.7 (+20.4)    +53.5 (+56.6)    sign-off, ports
+Netlist, SPEF, func    FF      +196.5 (+195.2)  +12.8 (+12.2)    sign-off
+Netlist, SPEF, shift   FF      +1004.1          +11.0 (+11.8)    sign-off
+                               (+1004.4)
+Liberty model, func    FF      +197.2 (+195.2)  +11.9 (+13.1)    sign-off, ports
 =====================  ======  ===============  ===============  ==============
 
 The merged GDS went through no DRC or LVS of its own, and the LEF and the
