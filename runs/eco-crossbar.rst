@@ -16,7 +16,7 @@ pair of ports, which order the ports by their last grant. The bench patch
 Crossbar ECO, RTL and bench, and the method of the layout ECO in the run
 record Crossbar ECO on the routed layout.
 
-Every figure below comes from this session's build of commit ``66f58f5``
+Every figure below comes from the working build of commit ``66f58f5``
 (``make eco-crossbar-layout``, 8 threads), whose release and ECO DEFs are the
 same files, by checksum, as those that a clean clone of the same commit
 built for the whole sign-off run ``signoff-seventh``. The release layout is

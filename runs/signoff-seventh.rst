@@ -15,7 +15,7 @@ ECO's timing comparison script, no input of the layout)::
 
 The sign-off and the own scripts ran 163 minutes; the layout was already
 built, and the target found it up to date. The release DEF and the ECO DEF
-of that clone are the same files, by checksum, as those of this session's
+of that clone are the same files, by checksum, as those of the
 working build. The configuration ``signoff/ddrc_eco_crossbar.toml`` reads
 the patched RTL and bench from ``build/eco-crossbar/src``, the synthesis of
 the patched tree, and the ECO's DEF and GDS, with the same limits file as
