@@ -16,5 +16,5 @@ signoff-fourth,2026-12-20,4,whole sign-off of eco-q4-eighth with the release bar
 signoff-fifth,2026-12-21,4,whole sign-off of eco-q4-eighth with --record; 28 checks pass and every own check; 16 figures recorded,81859,18338,98688,14291,60.2,19.7 (SS func),0.0,12.3 (FF),0 at the router,0,signoff-fifth.rst
 eco-crossbar-layout,2026-12-21,4,crossbar ECO of release 1.1 on the routed eco-q4-eighth; timing and own checks,81548,18338,98672,see record,see record,16.3 (SS func),0.0,12.1 (FF),see eco record,0 at the router,eco-crossbar-layout.rst
 signoff-sixth,2026-12-21,4,whole sign-off of eco-q4-eighth with the release bars; SIGNOFF PASS with 29 checks and every own check; record compared,81859,18338,98688,14291,60.2,19.7 (SS func),0.0,12.3 (FF),0 at the router,0,signoff-sixth.rst
-ci-alone,2026-12-21,4,CI test (bash .ci/run with an empty home) of a clean clone of cf6aae3 alone on the machine; ci: 7 passed in 933 s,,,,,,,,,,,README.md
+ci-alone,2026-12-21,4,CI test (bash .ci/run with an empty home) of clean clones alone on the machine: cf6aae3 ci: 7 passed in 933 s; 034dcf7 ci: 7 passed in 949 s,,,,,,,,,,,README.md
 signoff-seventh,2026-12-21,4,whole sign-off of the crossbar ECO layout with its own configuration and --record; SIGNOFF PASS with 29 checks (frozen and goals among them) and every own check on the ECO layout; 18 figures recorded,81540,18338,see eco record,14290,60.2,20.4 (SS func),0.0,11.8 (FF shift),0 at the router,0,signoff-seventh.rst

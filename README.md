@@ -90,7 +90,7 @@ eighth layout, whose whole sign-off with the release bars is run `signoff-sixth`
 | Gate-level runs                               | every run on both netlists           | 24 of 24 items pass            |                   | signoff-sixth, `ed8eb55`     | closed |
 | Mutants                                       | 26 of 30, 14 of 20 control           | 28 of 30, 19 of 20             |                   | signoff-sixth, `ed8eb55`     | closed |
 | Run record                                    | main figures within 2% of the record | 16 of 16 agree                 |                   | signoff-sixth, `ed8eb55`     | closed |
-| CI time                                       | 20 minutes aim                       | 15.6 minutes, alone            |                   | CI test of `cf6aae3`, alone  | closed |
+| CI time                                       | 20 minutes aim                       | 15.8 minutes, alone            |                   | CI test of `034dcf7`, alone  | closed |
 
 The placed count is 98,688 cells against a first estimate of 50,000. The count
 sizes the outline and is not a target, so the plan carries the measured
