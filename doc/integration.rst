@@ -536,3 +536,86 @@ The merged GDS went through no DRC or LVS of its own, and the LEF and the
 models were not tried in a top-level layout. The models have no pin for the
 divided clocks, so their port constraints time the ctl_clk and dfi_clk ports
 against ck_root with multicycles of 2 and 4, and a top must do the same.
+
+LPDDR4-3733 grade: timing registers
+===================================
+
+At 3733 MT/s a ctl_clk cycle is 1.0714 ns (2 tCK of 0.5357 ns). The reset
+values of the timing registers are those of the 3600 grade (interface
+specification, Timing parameters). The following table gives each parameter
+for 3733 MT/s and whether the 3600 reset value would break a DRAM timing at
+3733. Each value is the device minimum divided by 1.0714 ns and rounded up,
+except the refresh interval, which is a maximum and is rounded down.
+
+The reference documents give only the column-to-column distances of a BL16
+device, 8 tCK for WRITE and READ and 32 tCK for MASKED-WRITE (LiteDRAM
+Documentation, How LPDDR4 command translation works). The other device
+values are the LPDDR4 minimums for an 8 Gb channel that the 3600 grade's
+reset values were set from (interface specification, Timing parameters;
+design plan, Refresh and ZQ budget). They are not taken from a device data
+sheet here, and software must check each against the data sheet of the
+device it drives.
+
+===============  ===========================  =====  =====  ==================
+Parameter        Device minimum               3600   3733   3600 value at 3733
+===============  ===========================  =====  =====  ==================
+t_rcd            tRCD 18 ns                   17     17     18.2 ns, holds
+t_rp             tRPpb 18 ns                  17     17     18.2 ns, holds
+t_ras            tRAS 42 ns                   38     40     40.7 ns, breaks
+t_rrd            tRRD 10 ns                   9      10     9.6 ns, breaks
+t_faw            tFAW 40 ns                   36     38     38.6 ns, breaks
+t_wtr            WL + BL/2 + 1 + tWTR         22     22     44 tCK, holds
+                 (10 ns): 43 and 44 tCK
+t_rtw            RL + BL/2 - WL + tWPRE +     17     17     34 tCK, holds
+                 tDQSCK (7 tCK): 34 tCK
+t_ccd            8 tCK                        4      4      holds
+t_ccdmw          32 tCK                       16     16     holds
+t_rtp            BL/2 + tRTP (7.5 ns) - 8:    7      7      holds
+                 14 tCK
+t_wtp            WL + BL/2 + 1 + tWR (18      29     30     58 tCK, breaks
+                 ns): 58 and 59 tCK
+t_ppd            tPPD 4 tCK                   2      2      holds
+t_rfcpb          tRFCpb 140 ns                126    131    135.0 ns, breaks
+t_pbr2pbr        tpbR2pbR 90 ns               81     84     86.8 ns, breaks
+t_mrw            tMRW 14 ns                   13     14     13.9 ns, breaks
+t_zqlat          tZQLAT 30 ns                 27     28     28.9 ns, breaks
+t_refipb         tREFIpb 488 ns, maximum      439    455    470.4 ns, holds
+                                                            (3.5% more REFpb)
+t_zqcal          tZQCAL 1 us                  900    934    964 ns, breaks
+init_reset       tINIT1 200 us, 1024 cycles   176    183    193.1 us, breaks
+init_cke         tINIT3 2 ms, 1024 cycles     1758   1823   1.929 ms, breaks
+init_mrw         tINIT5 2 us, 64 cycles       29     30     1.989 us, breaks
+===============  ===========================  =====  =====  ==================
+
+The latencies do not change: RL 32, WL 16 and nWR 34 of the mode register
+reset values serve 3200 to 3733 Mb/s (interface specification, Register
+map), so MODE0, MODE1 and LATENCY keep their reset values, and so do
+ZQ_AGE and the column distances. The registers to write for the grade are
+given in the following table.
+
+========  ======  ===========  ===========
+Register  Offset  3600 reset   3733 value
+========  ======  ===========  ===========
+TIMING0   0x000   0x09261111   0x0A281111
+TIMING1   0x004   0x04111624   0x04111626
+TIMING2   0x008   0x021D0710   0x021E0710
+TIMING3   0x00C   0x1B0D517E   0x1C0E5483
+REFRESH   0x010   0x038401B7   0x03A601C7
+INIT0     0x01C   0x06DE00B0   0x071F00B7
+INIT1     0x020   0x0000001D   0x0000001E
+========  ======  ===========  ===========
+
+The initialization counts are used at the end of the controller reset, so
+INIT0 and INIT1, like the timing registers, must be written while
+``rst_n`` holds the controller in reset (a configuration write during the
+reset is copied when it ends; interface specification, Access). With the
+3600 reset values, nine of the timing parameters and all three
+initialization counts would break a DRAM timing at 3733, so software must
+write these seven registers before the controller reset is released and
+before any traffic starts.
+
+The testbench programs its own values (the 3600 reset values, in ctl_clk
+cycles) and runs at the period it is given. Its device model checks every
+command against those cycle counts, not against the DRAM's nanosecond
+timings, so a bench pass at the grade's period shows the controller keeps
+the programmed distances, not that the values above meet a device.

@@ -906,6 +906,82 @@ One load of the longest chain takes about 550 x 5 ns = 2.75 us. A scan shift
 simulation flushes a pattern through every chain and checks the inversion count
 of each.
 
+LPDDR4-3733 grade
+=================
+
+Clocks
+------
+
+The LPDDR4-3733 grade runs the same block, RTL and outline at the next data
+rate. Its clocks are given in the following table. The shift mode, the
+uncertainty rule (3% of each period for setup, 10 ps for hold) and every
+limit in picoseconds (insertion, skew, port budgets) stay those of the 3600
+grade.
+
+=========  ===========  ===========  ====================  =================
+Clock      3600 (ps)    3733 (ps)    Setup uncertainty      Change per cycle
+=========  ===========  ===========  ====================  =================
+ck_root    555.556      535.714      16.1 (was 16.7)        -19.2
+ctl_clk    1111.111     1071.429     32.1 (was 33.3)        -38.5
+dfi_clk    2222.222     2142.857     64.3 (was 66.7)        -77.0
+apb_clk    10000        10000        300                    0
+=========  ===========  ===========  ====================  =================
+
+The change per cycle is the loss of a single-cycle path within the clock:
+the shorter period less the smaller uncertainty. The crossing bound of the
+APB words and of ``apb_presetn`` follows the ctl_clk period, 1071 ps.
+
+Budgets at 933 MHz
+------------------
+
+Each budget of the 3600 grade is re-derived below from the worst endpoint of
+its class in the sign-off of the crossbar ECO at SS, functional mode (run
+``signoff-seventh``), less the change per cycle of its clocks. A margin
+below zero is what the grade's layout must win back; the layout of release
+1.1 itself is not re-timed here.
+
+==============================  =========  =========  ==========================================
+Class                           3600 (ps)  3733 (ps)  Worst endpoint at 3600
+==============================  =========  =========  ==========================================
+ctl_clk register to register    +34.8      -3.7       ``u_port2`` slot state from its request
+                                                      register
+Arbiter pick-and-update loop    +45.5      +7.0       ``u_arbiter.beaten_q`` from the stamps
+Read return decode              +59.6      +21.1      ``u_port0.return_head`` from the SRAM
+                                                      output register (edge 4 to 5)
+SRAM output register            >= +188    >= +149    ``u_read_buffer.raw_data_q`` (edge 3 to
+                                                      4; no SRAM path is its worst)
+ctl_clk into an SRAM input      +105.8     +67.3      write buffer ``wd_in``
+ctl_clk to dfi_clk crossing     +430.7     +393.4     ``u_dfi.dfi_wrdata`` from the drain flag
+Sequencer (ck_root)             +36.7      +17.5      sequencer drain line
+Divider flops at 535.7 ps       +78.2      +59.0      ``dfi_div_q`` from the drain line
+AXI inputs, 500 ps outside      +63.5      +25.0      ``axi0_wvalid``
+AXI outputs, 530 ps outside     +178.6     +140.1     ``axi0_rdata``
+DFI inputs, 780 ps outside      +1085.5    +1008.5    ``dfi_rddata_w2``
+DFI outputs, 890 ps outside     +919.4     +842.4     ``dfi_reset_n``
+Scan input, chain 14            +20.4      +7.1       sequencer flop; 30% of ck_root outside
+APB words into ctl_clk, bound   +753.9     +713.9     APB timing word; bound 1111 then 1071
+==============================  =========  =========  ==========================================
+
+Only the ctl_clk register paths fall short with the layout as it stands, by
+3.7 ps on one endpoint; 3 endpoints have less than 38.5 ps at 3600 and 25
+less than 60 ps. The grade therefore starts from the same flow with the new
+periods, and takes its margin from the layout (SLVT on the critical paths,
+placement, sizing, useful skew within the skew limits) before any RTL
+change.
+
+The read return pipeline keeps its six cycles. The decode after the SRAM
+output register was estimated at about 1019 ps in RVT against about 1058 ps
+at 3600 (Read return pipeline); at 3733 about 1019 ps is available, so the
+estimate leaves nothing in RVT and the path needs faster cells, as the
+measured +21.1 ps shows it already has. The SRAM output register stays
+necessary: without it the macro's clock to output would come on top of the
+decode.
+
+The insertion budget of 420 ps is unchanged in picoseconds; at SS it is 39%
+of the ctl_clk period against 38% at 3600. The insertion of release 1.1 is
+397.9 ps at SS (clock report of the ECO layout). Hold budgets do not depend on
+the period and stay as they are.
+
 Verification
 ============
 
