@@ -11,9 +11,23 @@ export NUM_CORES
 COMMA := ,
 
 RTL_FILES := rtl/ddrc_pkg.sv $(filter-out rtl/ddrc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SYNTH_SDC := constraints/ddrc_func.sdc
+# Speed grade: 3600 for releases 1.0.1 and 1.1, or 3733. Another grade builds
+# into a folder of its own from its own constraints, which
+# scripts/grade_sdc.py writes from those of the 3600 grade; the 3600 grade's
+# commands stay as they were.
+GRADE ?= 3600
+ifeq ($(GRADE),3600)
+SDC_STEM   := constraints/ddrc
+BUILD      := $(CURDIR)/build/ddrc
+GRADE_FLOW :=
+else
+SDC_STEM   := constraints/ddrc_$(GRADE)
+BUILD      := $(CURDIR)/build/ddrc_$(GRADE)
+GRADE_FLOW := SDC_FILE=$(CURDIR)/$(SDC_STEM)_func.sdc DDRC_SDC=$(CURDIR)/$(SDC_STEM)_func.sdc
+endif
+SYNTH_SDC := $(SDC_STEM)_func.sdc
+SHIFT_SDC := $(SDC_STEM)_shift.sdc
 
-BUILD   := $(CURDIR)/build/ddrc
 RESULTS := $(BUILD)/results/asap7/ddrc/base
 REPORTS := $(BUILD)/reports/asap7/ddrc/base
 LOGS    := $(BUILD)/logs/asap7/ddrc/base
@@ -35,7 +49,7 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
        FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
-       -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+       -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc$(if $(GRADE_FLOW), $(GRADE_FLOW))
 
 .PHONY: synth floorplan place cts route final gds eco views image clock-report signoff early ci-flow \
         check-floorplan equivalence model sim clean
@@ -90,7 +104,7 @@ ECO_REPORTS     := $(BUILD)/reports/asap7/ddrc/eco
 ECO_FLOW         = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(FLOW))
 ECO_HOLD_MARGIN ?= 5
 
-ECO_INPUTS      := $(RESULTS)/6_final.odb flow/eco.tcl $(SYNTH_SDC) constraints/ddrc_shift.sdc
+ECO_INPUTS      := $(RESULTS)/6_final.odb flow/eco.tcl $(SYNTH_SDC) $(SHIFT_SDC)
 
 eco: final
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
@@ -98,7 +112,7 @@ eco: final
 $(ECO_RESULTS)/6_final.gds: $(ECO_INPUTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	DB_IN=$< SDC_IN=$(CURDIR)/$(SYNTH_SDC) SPEF_IN=$(RESULTS)/6_final.spef \
-	    SHIFT_SDC_IN=$(CURDIR)/constraints/ddrc_shift.sdc DB_OUT=$(ECO_RESULTS)/6_1_fill.odb REPORTS_DIR=$(ECO_REPORTS) \
+	    SHIFT_SDC_IN=$(CURDIR)/$(SHIFT_SDC) DB_OUT=$(ECO_RESULTS)/6_1_fill.odb REPORTS_DIR=$(ECO_REPORTS) \
 	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	    $(OPENROAD_EXE) -threads $(NUM_CORES) -no_init -exit flow/eco.tcl > $(ECO_LOGS)/7_eco.log 2>&1 \
 	    || (tail -20 $(ECO_LOGS)/7_eco.log; exit 1)
@@ -132,17 +146,17 @@ views-eco-crossbar: eco-crossbar-layout
 views-write:
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/logs
-	grep -v set_driving_cell constraints/ddrc_func.sdc > $(VIEWS)/logs/ddrc_func_no_driver.sdc
+	grep -v set_driving_cell $(SYNTH_SDC) > $(VIEWS)/logs/ddrc_func_no_driver.sdc
 	for corner in slow fast; do \
 	    tag=$$(echo $$corner | sed -e s/slow/ss/ -e s/fast/ff/); \
 	    for mode in func shift; do \
 	        log=$(VIEWS)/logs/sdc_$${mode}_$$corner.log; \
-	        CORNER=$$corner MODE=$$mode SDC_IN=constraints/ddrc_$$mode.sdc SOURCE_SDC=constraints/ddrc_$$mode.sdc \
+	        CORNER=$$corner MODE=$$mode SDC_IN=$(SDC_STEM)_$$mode.sdc SOURCE_SDC=$(SDC_STEM)_$$mode.sdc \
 	        HANDOFF_SDC=$(VIEWS)/ddrc_$${mode}_$$tag.sdc $(VIEWS_INPUT) $(VIEWS_TIMER) > $$log 2>&1 \
 	            || { tail -5 $$log; exit 1; }; \
 	    done; \
 	    log=$(VIEWS)/logs/model_$$corner.log; \
-	    CORNER=$$corner MODE=func SDC_IN=$(VIEWS)/logs/ddrc_func_no_driver.sdc SOURCE_SDC=constraints/ddrc_func.sdc \
+	    CORNER=$$corner MODE=func SDC_IN=$(VIEWS)/logs/ddrc_func_no_driver.sdc SOURCE_SDC=$(SYNTH_SDC) \
 	    LIB_OUT=$(VIEWS)/ddrc_$$corner.lib MODEL_SDC=$(VIEWS)/ddrc_$${corner}_model.sdc \
 	    $(VIEWS_INPUT) $(VIEWS_TIMER) > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
 	done
@@ -157,7 +171,7 @@ views-write:
 	# ASAP7 has one RC set, so both extraction corners get the flow's SPEF.
 	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/ddrc_slow.spef
 	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/ddrc_fast.spef
-	cp constraints/ddrc_func.sdc constraints/ddrc_shift.sdc $(VIEWS)/
+	cp $(SYNTH_SDC) $(SHIFT_SDC) $(VIEWS)/
 	python3 scripts/check_views.py --views $(VIEWS) --run $(LAYOUT_RUN) --commit $$(git describe --always --dirty) \
 	    --macro-lef $(PLATFORM_LEF)/fakeram_256x128.lef --macro-lef $(PLATFORM_LEF)/fakeram7_256x32.lef
 
@@ -407,7 +421,7 @@ $(XBAR_RESULTS)/6_final.gds: $(XBAR_REPORTS)/patch.tcl $(ECO_RESULTS)/6_final.od
 	    $(XBAR_SESSION) flow/eco_crossbar.tcl > $(XBAR_LOGS)/7_1_patch.log 2>&1 \
 	    || { tail -20 $(XBAR_LOGS)/7_1_patch.log; exit 1; }; \
 	DB_IN=$(XBAR_RESULTS)/6_0_patch.odb DB_OUT=$(XBAR_RESULTS)/6_1_fill.odb \
-	    SDC_IN=$(CURDIR)/$(SYNTH_SDC) SHIFT_SDC_IN=$(CURDIR)/constraints/ddrc_shift.sdc \
+	    SDC_IN=$(CURDIR)/$(SYNTH_SDC) SHIFT_SDC_IN=$(CURDIR)/$(SHIFT_SDC) \
 	    RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    ECO_SETUP_MARGIN=$(XBAR_SETUP_MARGIN) \
 	    DONT_USE_CELLS="$(LAYOUT_DONT_USE)" ADDED_CELLS=$(XBAR_REPORTS)/added_cells.txt \
@@ -422,7 +436,7 @@ $(XBAR_RESULTS)/6_final.gds: $(XBAR_REPORTS)/patch.tcl $(ECO_RESULTS)/6_final.od
 # Slack of the release layout and of the patched one in both modes at SS
 # and FF, each on its own extraction, with the worst paths through the cells
 # that the patch removes and adds
-XBAR_TIMING = SDC_IN=$(CURDIR)/$(SYNTH_SDC) SHIFT_SDC_IN=$(CURDIR)/constraints/ddrc_shift.sdc \
+XBAR_TIMING = SDC_IN=$(CURDIR)/$(SYNTH_SDC) SHIFT_SDC_IN=$(CURDIR)/$(SHIFT_SDC) \
               $(OPENROAD_EXE) -threads $(NUM_CORES) -no_init -exit flow/eco_crossbar_timing.tcl
 
 eco-crossbar-timing:
@@ -503,6 +517,68 @@ eco-crossbar-signoff: eco-tree
 	    || { echo "ECO FAIL the scratch configuration does not name the ECO layout"; exit 1; }
 	cd $(XBAR_SIGNOFF_TREE) && signoff run signoff/ddrc.toml --only $(XBAR_SIGNOFF_CHECKS) -j $(SIGNOFF_JOBS) \
 	    --out $(CURDIR)/build/so-eco
+
+# -----------------------------------------------------------------------------
+# LPDDR4-3733 grade
+# -----------------------------------------------------------------------------
+
+# The grade lays out the RTL of release 1.1, the patched tree, by the same
+# flow at its own periods (GRADE=3733), into the tree's build/ddrc_3733. Its
+# constraints are written from the 3600 grade's by scripts/grade_sdc.py and
+# kept in the repository; grade-3733-sdc-check finds them current.
+GRADE_3733_PERIOD  := 0.53572
+GRADE_3733_DIR     := $(CURDIR)/build/grade-3733
+GRADE_3733_DESIGN  := $(GRADE_3733_DIR)/design.json
+GRADE_3733_BUILD   := $(ECO_TREE)/build/ddrc_3733
+GRADE_3733_RESULTS := $(GRADE_3733_BUILD)/results/asap7/ddrc
+GRADE_3733_REPORTS := $(GRADE_3733_BUILD)/reports/asap7/ddrc
+GRADE_3733         = $(MAKE) --no-print-directory -C $(ECO_TREE) GRADE=3733 NUM_CORES=$(NUM_CORES)
+
+.PHONY: grade-3733-sdc grade-3733-sdc-check grade-3733-sdc-test grade-3733-source grade-3733-sim \
+        grade-3733-synth grade-3733-floorplan grade-3733-place grade-3733-cts grade-3733-route \
+        grade-3733-final grade-3733
+
+grade-3733-sdc:
+	python3 scripts/grade_sdc.py --grade 3733
+
+grade-3733-sdc-check:
+	python3 scripts/grade_sdc.py --grade 3733 --check
+
+# A 3600 SDC whose ctl_clk period line was changed must stop the script, and
+# a grade SDC edited by hand must fail the check.
+GRADE_3733_STALE := $(GRADE_3733_DIR)/sdc-stale
+
+grade-3733-sdc-test:
+	if python3 scripts/grade_sdc.py --grade 3733 --out $(GRADE_3733_DIR)/sdc-test \
+	    --source constraints/ddrc_func.sdc=tests/cases/grade_sdc_no_period.sdc; then \
+	    echo "GRADE SDC TEST FAIL a changed period line passed"; exit 1; fi
+	rm -rf $(GRADE_3733_STALE)
+	mkdir -p $(GRADE_3733_STALE)/constraints
+	cp constraints/ddrc_func.sdc constraints/ddrc_shift.sdc constraints/ddrc_3733_shift.sdc \
+	    $(GRADE_3733_STALE)/constraints/
+	sed 's/^set ctl_period .*/set ctl_period     1111.111/' constraints/ddrc_3733_func.sdc \
+	    > $(GRADE_3733_STALE)/constraints/ddrc_3733_func.sdc
+	if python3 scripts/grade_sdc.py --grade 3733 --check --root $(GRADE_3733_STALE); then \
+	    echo "GRADE SDC TEST FAIL an edited grade SDC passed the check"; exit 1; fi
+	echo "GRADE SDC TEST PASS"
+
+# Design description of the grade: release 1.1's patched copy at the grade's
+# ck_root period, with the grade's constraints
+grade-3733-source: eco-source
+	python3 scripts/eco_design.py --design design.json --folder $(patsubst $(CURDIR)/%,%,$(ECO_SOURCE)) \
+	    --clock ck_root=$(GRADE_3733_PERIOD) --flow-sdc constraints/ddrc_3733_func.sdc --out $(GRADE_3733_DESIGN)
+
+# The bench of release 1.1 at the grade's period, in the simulator
+grade-3733-sim: eco-source
+	$(ECO_SIM) sim SIM_PERIOD=$(GRADE_3733_PERIOD) SIM_DIR=$(GRADE_3733_DIR)/sim
+
+# Layout stages, each from the stages before it
+grade-3733-synth grade-3733-floorplan grade-3733-place grade-3733-cts grade-3733-route grade-3733-final: eco-tree
+	$(GRADE_3733) $(patsubst grade-3733-%,%,$@)
+
+# The routed database after the timing ECO
+grade-3733: eco-tree
+	$(GRADE_3733) eco
 
 # -----------------------------------------------------------------------------
 # Model, simulation, equivalence and own checks

@@ -12,13 +12,19 @@ module divider_phase_tb;
 
   localparam int  RUNS      = 16;
   localparam int  WINDOW    = 100;
-  localparam real CK_PERIOD = 0.55556;
 
   // ---------------------------------------------------------------------------
   // Clocks
   // ---------------------------------------------------------------------------
-  initial ck_root = 1'b0;
-  always #(CK_PERIOD / 2.0) ck_root = ~ck_root;
+  // ck_root period in ns: the 3600 grade's unless +ck_period_ns= gives
+  // another grade's.
+  real ck_period = 0.55556;
+  initial begin
+    void'($value$plusargs("ck_period_ns=%f", ck_period));
+    $display("clock ck_root period %0.5f ns", ck_period);
+    ck_root = 1'b0;
+    forever #(ck_period / 2.0) ck_root = ~ck_root;
+  end
 
   initial apb_clk = 1'b0;
   always #5.0 apb_clk = ~apb_clk;

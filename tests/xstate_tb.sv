@@ -10,7 +10,6 @@ module xstate_tb;
 
   ddrc dut (.*);
 
-  localparam real CK_PERIOD  = 0.55556;
   localparam real APB_PERIOD = 10.0;
   localparam int  LOW_EDGES  = 200;
   localparam int  RUN_EDGES  = 2000;
@@ -23,8 +22,15 @@ module xstate_tb;
   // ---------------------------------------------------------------------------
   // Clocks
   // ---------------------------------------------------------------------------
-  initial ck_root = 1'b0;
-  always #(CK_PERIOD / 2.0) ck_root = ~ck_root;
+  // ck_root period in ns: the 3600 grade's unless +ck_period_ns= gives
+  // another grade's.
+  real ck_period = 0.55556;
+  initial begin
+    void'($value$plusargs("ck_period_ns=%f", ck_period));
+    $display("clock ck_root period %0.5f ns", ck_period);
+    ck_root = 1'b0;
+    forever #(ck_period / 2.0) ck_root = ~ck_root;
+  end
 
   initial apb_clk = 1'b0;
   always #(APB_PERIOD / 2.0) apb_clk = ~apb_clk;
