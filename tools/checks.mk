@@ -14,6 +14,8 @@ CHECK_FINAL_NETLIST ?= $(ECO_RESULTS)/6_final.v
 CHECK_PLACED_DB     ?= $(RESULTS)/3_place.odb
 CHECK_CHAINS        ?= $(REPORTS)/scan_chains.txt
 CHECK_FINAL_DEF     ?= $(ECO_RESULTS)/6_final.def
+# ck_root period of the four-state and divider phase runs, in ns
+CHECK_PERIOD        ?= 0.55556
 
 # -----------------------------------------------------------------------------
 # Simulator and models
@@ -49,7 +51,7 @@ define check_run
 	mkdir -p $(CHECK_DIR)/$(2)
 	cd $(CHECK_DIR)/$(2) && $(CHECK_SIM) $(3) $(CURDIR)/tests/$(4).sv --top $(4) $(5) > run.log 2>&1; \
 	    status=$$?; \
-	    grep -E "^(chain|release|unknown|control|PHY) " run.log | sed 's/^/  /'; \
+	    grep -E "^(chain|clock|release|unknown|control|PHY) " run.log | sed 's/^/  /'; \
 	    verdict=$$(grep -E "^CHECK-$(1) (PASS|FAIL)" run.log | tail -1); \
 	    if [ $$status -eq 0 ] && echo "$$verdict" | grep -q "^CHECK-$(1) PASS"; then \
 	        echo "$$verdict ($(2))"; \
@@ -106,29 +108,29 @@ check-scan-placed:
 check-xstate: check-xstate-rtl check-xstate-synth
 
 check-xstate-rtl:
-	@$(call check_run,XSTATE,xstate_rtl,$(CHECK_RTL_CELLS) $(CHECK_MODELS) $(abspath $(CHECK_RTL_FILES)),xstate_tb,)
+	@$(call check_run,XSTATE,xstate_rtl,$(CHECK_RTL_CELLS) $(CHECK_MODELS) $(abspath $(CHECK_RTL_FILES)),xstate_tb,+ck_period_ns=$(CHECK_PERIOD))
 
 check-xstate-synth:
 	@$(call check_netlist,XSTATE,xstate_synth,$(CHECK_SYNTH_NETLIST))
-	@$(call check_run,XSTATE,xstate_synth,-nospecify $(CHECK_NET_CELLS) $(CHECK_MODELS) $(CHECK_DIR)/xstate_synth/netlist.v,xstate_tb,)
+	@$(call check_run,XSTATE,xstate_synth,-nospecify $(CHECK_NET_CELLS) $(CHECK_MODELS) $(CHECK_DIR)/xstate_synth/netlist.v,xstate_tb,+ck_period_ns=$(CHECK_PERIOD))
 
 check-xstate-final:
 	@$(call check_netlist,XSTATE,xstate_final,$(CHECK_FINAL_NETLIST))
-	@$(call check_run,XSTATE,xstate_final,-nospecify $(CHECK_NET_CELLS) $(CHECK_MODELS) $(CHECK_DIR)/xstate_final/netlist.v,xstate_tb,)
+	@$(call check_run,XSTATE,xstate_final,-nospecify $(CHECK_NET_CELLS) $(CHECK_MODELS) $(CHECK_DIR)/xstate_final/netlist.v,xstate_tb,+ck_period_ns=$(CHECK_PERIOD))
 
 # Divider restart phase over sixteen resets: synthesized and final netlists
 check-phase: check-phase-synth check-phase-final
 
 check-phase-rtl:
-	@$(call check_run,PHASE,phase_rtl,$(CHECK_RTL_CELLS) $(CHECK_MODELS) $(abspath $(CHECK_RTL_FILES)),divider_phase_tb,)
+	@$(call check_run,PHASE,phase_rtl,$(CHECK_RTL_CELLS) $(CHECK_MODELS) $(abspath $(CHECK_RTL_FILES)),divider_phase_tb,+ck_period_ns=$(CHECK_PERIOD))
 
 check-phase-synth:
 	@$(call check_netlist,PHASE,phase_synth,$(CHECK_SYNTH_NETLIST))
-	@$(call check_run,PHASE,phase_synth,-nospecify $(CHECK_NET_CELLS) $(CHECK_MODELS) $(CHECK_DIR)/phase_synth/netlist.v,divider_phase_tb,)
+	@$(call check_run,PHASE,phase_synth,-nospecify $(CHECK_NET_CELLS) $(CHECK_MODELS) $(CHECK_DIR)/phase_synth/netlist.v,divider_phase_tb,+ck_period_ns=$(CHECK_PERIOD))
 
 check-phase-final:
 	@$(call check_netlist,PHASE,phase_final,$(CHECK_FINAL_NETLIST))
-	@$(call check_run,PHASE,phase_final,-nospecify $(CHECK_NET_CELLS) $(CHECK_MODELS) $(CHECK_DIR)/phase_final/netlist.v,divider_phase_tb,)
+	@$(call check_run,PHASE,phase_final,-nospecify $(CHECK_NET_CELLS) $(CHECK_MODELS) $(CHECK_DIR)/phase_final/netlist.v,divider_phase_tb,+ck_period_ns=$(CHECK_PERIOD))
 
 # SLVT share of the logic cells and utilization of the routed layout
 check-slvt:

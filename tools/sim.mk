@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 SIM_DIR     := $(CURDIR)/build/sim
 SIM_TOP     := ddrc_tb
-SIM_PERIOD  := 0.55556
+SIM_PERIOD  ?= 0.55556
 SIM_SEED    ?= 1
 SIM_THREADS ?= 2
 
