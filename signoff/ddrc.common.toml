@@ -1,27 +1,17 @@
 # ==============================================================================
-# ddrc.common.toml  sign-off settings shared by the release and the ECO layout
+# ddrc.common.toml  sign-off settings shared by the releases and the grades
 # ==============================================================================
 #
-# Modes, macros, inserted scan, port budgets, crossings and structure
-# allowances follow the implementation, which the crossbar ECO does not
-# change. signoff/ddrc.toml and signoff/ddrc_eco_crossbar.toml include them.
+# Macros, inserted scan, scan port budgets, crossings and structure
+# allowances follow the implementation, which neither the crossbar ECO nor a
+# speed grade changes. signoff/ddrc.toml, signoff/ddrc_eco_crossbar.toml and
+# signoff/ddrc_3733.toml include them; each names the constraints of its own
+# grade as its modes.
 
 # The exception audit times each of the 2,048 ports alone, twice in each
 # mode. On 98,000 cells it took 114 minutes in shift mode and 162 in
 # functional mode, against a time-out of 60 minutes times the patience.
 patience = 6
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/ddrc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/ddrc_shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -5,6 +5,15 @@
 include = ["signoff/ddrc.limits.toml", "signoff/ddrc.common.toml"]
 design  = "design.json"
 
+# Modes: the constraints of the LPDDR4-3600 grade
+[[mode]]
+name = "func"
+sdc  = ["constraints/ddrc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ddrc_shift.sdc"]
+
 # The layout is the routed database after the timing ECO (make eco).
 [files]
 synth = "build/ddrc/results/asap7/ddrc/base/1_2_yosys.v"

@@ -11,6 +11,15 @@
 include = ["signoff/ddrc.limits.toml", "signoff/ddrc.common.toml"]
 design  = "build/eco-crossbar/design.json"
 
+# Modes: the constraints of the LPDDR4-3600 grade
+[[mode]]
+name = "func"
+sdc  = ["constraints/ddrc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ddrc_shift.sdc"]
+
 [files]
 synth = "build/eco-crossbar/tree/build/ddrc/results/asap7/ddrc/base/1_2_yosys.v"
 def   = "build/ddrc/results/asap7/ddrc/eco-crossbar/6_final.def"
