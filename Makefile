@@ -580,6 +580,35 @@ grade-3733-synth grade-3733-floorplan grade-3733-place grade-3733-cts grade-3733
 grade-3733: eco-tree
 	$(GRADE_3733) eco
 
+# Worst setup paths by class at one stage of the grade's layout, at SS:
+# GRADE_STAGE=place (ideal clocks), grt (after global route, estimated) or
+# final (the database after the timing ECO, with its SPEF)
+GRADE_STAGE ?= place
+
+.PHONY: grade-3733-report path-classes-test
+grade-3733-report:
+	mkdir -p $(GRADE_3733_DIR)/reports
+	case $(GRADE_STAGE) in \
+	    place) db=base/3_place.odb; parasitics=placement;; \
+	    grt)   db=base/5_1_grt.odb; parasitics=global_route;; \
+	    final) db=eco/6_final.odb; parasitics=spef;; \
+	    *) echo "GRADE REPORT FAIL unknown stage $(GRADE_STAGE)"; exit 1;; \
+	esac; \
+	DB_IN=$(GRADE_3733_RESULTS)/$$db PARASITICS=$$parasitics SPEF_IN=$(GRADE_3733_RESULTS)/eco/6_final.spef \
+	    SDC_IN=$(CURDIR)/constraints/ddrc_3733_func.sdc REPORT_OUT=$(GRADE_3733_DIR)/reports/$(GRADE_STAGE).rpt \
+	    $(OPENROAD_EXE) -threads $(NUM_CORES) -no_init -exit flow/report_classes.tcl \
+	    > $(GRADE_3733_DIR)/reports/$(GRADE_STAGE).log 2>&1 \
+	    || { tail -5 $(GRADE_3733_DIR)/reports/$(GRADE_STAGE).log; exit 1; }
+	grep -E "^(cells|corner|worst|tns)" $(GRADE_3733_DIR)/reports/$(GRADE_STAGE).log
+	python3 scripts/path_classes.py $(GRADE_3733_DIR)/reports/$(GRADE_STAGE).rpt --period-ps 1071.43
+
+# The class report must stop on a path without its slack line.
+path-classes-test:
+	python3 scripts/path_classes.py tests/cases/path_classes_two.rpt
+	if python3 scripts/path_classes.py tests/cases/path_classes_no_slack.rpt; then \
+	    echo "PATH CLASSES TEST FAIL a path without slack passed"; exit 1; fi
+	echo "PATH CLASSES TEST PASS"
+
 # -----------------------------------------------------------------------------
 # Model, simulation, equivalence and own checks
 # -----------------------------------------------------------------------------
