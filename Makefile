@@ -130,6 +130,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_INPUTS)
 VIEWS         ?= $(CURDIR)/build/views
 LAYOUT_RUN    ?= eco-q4-eighth
 VIEWS_RESULTS ?= $(ECO_RESULTS)
+VIEWS_COMMIT  ?= $$(git describe --always --dirty)
 VIEWS_INPUT    = DB_IN=$(VIEWS_RESULTS)/6_final.odb SPEF_IN=$(VIEWS_RESULTS)/6_final.spef \
                  VIEWS_DIR=$(VIEWS) LAYOUT_RUN=$(LAYOUT_RUN)
 VIEWS_TIMER  = $(OPENROAD_EXE) -threads $(NUM_CORES) -no_init -exit flow/views.tcl
@@ -172,7 +173,7 @@ views-write:
 	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/ddrc_slow.spef
 	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/ddrc_fast.spef
 	cp $(SYNTH_SDC) $(SHIFT_SDC) $(VIEWS)/
-	python3 scripts/check_views.py --views $(VIEWS) --run $(LAYOUT_RUN) --commit $$(git describe --always --dirty) \
+	python3 scripts/check_views.py --views $(VIEWS) --run $(LAYOUT_RUN) --commit $(VIEWS_COMMIT) \
 	    --macro-lef $(PLATFORM_LEF)/fakeram_256x128.lef --macro-lef $(PLATFORM_LEF)/fakeram7_256x32.lef
 
 # Each view read back in a plain timer at its corner, against the slacks of
@@ -233,8 +234,10 @@ define clock_report
 	cat $(3); exit $$failed
 endef
 
+CLOCK_REPORT_OUT ?= $(CURDIR)/runs/clock-tree-report.txt
+
 clock-report: eco
-	$(call clock_report,$(ECO_RESULTS),$(ECO_REPORTS),$(CURDIR)/runs/clock-tree-report.txt,layout run $(LAYOUT_RUN)$(COMMA) database after the ECO)
+	$(call clock_report,$(ECO_RESULTS),$(ECO_REPORTS),$(CLOCK_REPORT_OUT),layout run $(LAYOUT_RUN)$(COMMA) database after the ECO)
 
 clock-report-eco-crossbar: eco-crossbar-layout
 	$(call clock_report,$(XBAR_RESULTS),$(XBAR_REPORTS),$(CURDIR)/runs/clock-tree-report-eco-crossbar.txt,the crossbar ECO's database (variant eco-crossbar))
@@ -579,6 +582,38 @@ grade-3733-synth grade-3733-floorplan grade-3733-place grade-3733-cts grade-3733
 # The routed database after the timing ECO
 grade-3733: eco-tree
 	$(GRADE_3733) eco
+
+# Own scripts on the grade's layout, run in the patched tree: floorplan
+# checks, the clock report at SS and FF (runs/clock-tree-report-3733.txt),
+# scan shift, four-state reset and divider phase at the grade's ck_root
+# period, and the SLVT share
+GRADE_3733_LAYOUT_RUN ?= grade-3733
+
+.PHONY: grade-3733-clock-report grade-3733-own-checks grade-3733-views grade-3733-views-check grade-3733-image
+grade-3733-clock-report: eco-tree
+	$(GRADE_3733) clock-report LAYOUT_RUN=$(GRADE_3733_LAYOUT_RUN) \
+	    CLOCK_REPORT_OUT=$(CURDIR)/runs/clock-tree-report-3733.txt
+
+grade-3733-own-checks: grade-3733-clock-report
+	$(GRADE_3733) -k check-floorplan own-checks CHECK_PERIOD=$(GRADE_3733_PERIOD) \
+	    CHECK_DIR=$(GRADE_3733_DIR)/own-checks
+
+# Hand-off views of the grade into build/views-3733; the LEF abstract must be
+# release 1.1's, byte for byte
+grade-3733-views: eco-tree
+	$(GRADE_3733) views VIEWS=$(CURDIR)/build/views-3733 LAYOUT_RUN=$(GRADE_3733_LAYOUT_RUN) \
+	    VIEWS_COMMIT=$$(git describe --always --dirty)
+	cmp build/views-3733/ddrc.lef build/views-eco-crossbar/ddrc.lef \
+	    && echo "GRADE VIEWS LEF the same as release 1.1's" \
+	    || { echo "GRADE VIEWS FAIL the LEF differs from release 1.1's"; exit 1; }
+
+grade-3733-views-check:
+	$(MAKE) --no-print-directory views-check VIEWS_CHECK=$(CURDIR)/build/views-3733 \
+	    SIGNOFF_REPORT=$(CURDIR)/build/signoff/ddrc_3733/report.json
+
+grade-3733-image:
+	mkdir -p $(GRADE_3733_DIR)
+	$(call layout_image,$(GRADE_3733_RESULTS)/eco,doc/layout-3733.png,,$(GRADE_3733_DIR))
 
 # Worst setup paths by class at one stage of the grade's layout, at SS:
 # GRADE_STAGE=place (ideal clocks), grt (after global route, estimated) or
