@@ -251,7 +251,8 @@ clock-report-eco-crossbar: eco-crossbar-layout
 # The whole sign-off of each configuration in SIGNOFF_CONFIGS, side by side,
 # with the own scripts on each layout run meanwhile: signoff/ddrc.toml on
 # the release layout after the timing ECO, signoff/ddrc_eco_crossbar.toml on
-# the crossbar ECO's layout. All run to the end, and any failing fails the
+# the crossbar ECO's layout, signoff/ddrc_3733.toml on the LPDDR4-3733
+# grade's layout (SIGNOFF_CONFIGS=ddrc_3733). All run to the end, and any failing fails the
 # target. SIGNOFF_FLAGS=--release applies the release bars, --record renews
 # the record of the configurations named. SIGNOFF_JOBS is for each run.
 SIGNOFF_JOBS    ?= 6
@@ -263,6 +264,11 @@ SIGNOFF_BUILD_ddrc              := eco
 SIGNOFF_BUILD_ddrc_eco_crossbar := eco-crossbar-layout eco-source
 SIGNOFF_OWN_ddrc                := check-floorplan clock-report own-checks
 SIGNOFF_OWN_ddrc_eco_crossbar   := own-checks-eco-crossbar
+
+# The grade's [frozen] start is release 1.1's DEF, so both releases are
+# built with it.
+SIGNOFF_BUILD_ddrc_3733 := eco eco-crossbar-layout eco-source grade-3733-source grade-3733
+SIGNOFF_OWN_ddrc_3733   := grade-3733-own-checks
 
 signoff: $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_BUILD_$(config)))
 	rm -rf $(SIGNOFF_LOGS)
