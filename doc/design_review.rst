@@ -247,10 +247,11 @@ with the ECO.
        patched copy in both simulators (Crossbar ECO, RTL and bench); the
        whole sign-off of the ECO layout, run ``signoff-seventh``: bench
        16 of 16 with ``starve`` (306 and 51 cycles against 833 and 377),
-       gate-level 24 of 24 on the ECO netlist, SIGNOFF PASS
-     - fixed on the ECO layout (``signoff-seventh``); closed with release
-       1.1 once its comparing run with the release bars passes; release
-       1.0.1 keeps the case
+       gate-level 24 of 24 on the ECO netlist, SIGNOFF PASS; the same
+       figures again under the release bars in run ``signoff-eighth``
+     - closed by release 1.1: both configurations signed off with the
+       release bars in one run (``signoff-eighth``, SIGNOFF PASS for each,
+       record agreeing); release 1.0.1 keeps the case
    * - 19, test
      - The sign-off bench cannot see case 19, because the checker looks
        inside the design and runs only in the project's own RTL runs.

@@ -18,3 +18,4 @@ eco-crossbar-layout,2026-12-21,4,crossbar ECO of release 1.1 on the routed eco-q
 signoff-sixth,2026-12-21,4,whole sign-off of eco-q4-eighth with the release bars; SIGNOFF PASS with 29 checks and every own check; record compared,81859,18338,98688,14291,60.2,19.7 (SS func),0.0,12.3 (FF),0 at the router,0,signoff-sixth.rst
 ci-alone,2026-12-21,4,CI test (bash .ci/run with an empty home) of clean clones alone on the machine: cf6aae3 ci: 7 passed in 933 s; 034dcf7 ci: 7 passed in 949 s,,,,,,,,,,,README.md
 signoff-seventh,2026-12-21,4,whole sign-off of the crossbar ECO layout with its own configuration and --record; SIGNOFF PASS with 29 checks (frozen and goals among them) and every own check on the ECO layout; 18 figures recorded,81540,18338,see eco record,14290,60.2,20.4 (SS func),0.0,11.8 (FF shift),0 at the router,0,signoff-seventh.rst
+signoff-eighth,2026-12-21,4,comparing run of releases 1.0.1 and 1.1 with the release bars (make signoff SIGNOFF_FLAGS=--release from a clean clone of a70bc6a; 218 min); SIGNOFF PASS for ddrc (29) and ddrc_eco_crossbar (30) with both records agreeing and every own script on both layouts,81540,18338,see eco record,14290,60.2,20.4 (SS func),0.0,11.8 (FF shift),0 at the router,0,release-1.1.rst
