@@ -622,8 +622,9 @@ grade-3733-image:
 	$(call layout_image,$(GRADE_3733_RESULTS)/eco,doc/layout-3733.png,,$(GRADE_3733_DIR))
 
 # Worst setup paths by class at one stage of the grade's layout, at SS:
-# GRADE_STAGE=place (ideal clocks), grt (after global route, estimated) or
-# final (the database after the timing ECO, with its SPEF)
+# GRADE_STAGE=place (ideal clocks), cts (after the tree and its repair,
+# placement estimates), grt (after global route, estimated) or final (the
+# database after the timing ECO, with its SPEF)
 GRADE_STAGE ?= place
 
 .PHONY: grade-3733-report path-classes-test
@@ -631,11 +632,12 @@ grade-3733-report:
 	mkdir -p $(GRADE_3733_DIR)/reports
 	case $(GRADE_STAGE) in \
 	    place) db=base/3_place.odb; parasitics=placement;; \
+	    cts)   db=base/4_cts.odb; parasitics=placement; tree=1;; \
 	    grt)   db=base/5_1_grt.odb; parasitics=global_route;; \
 	    final) db=eco/6_final.odb; parasitics=spef;; \
 	    *) echo "GRADE REPORT FAIL unknown stage $(GRADE_STAGE)"; exit 1;; \
 	esac; \
-	DB_IN=$(GRADE_3733_RESULTS)/$$db PARASITICS=$$parasitics SPEF_IN=$(GRADE_3733_RESULTS)/eco/6_final.spef \
+	DB_IN=$(GRADE_3733_RESULTS)/$$db PARASITICS=$$parasitics CLOCK_TREE=$${tree:-0} SPEF_IN=$(GRADE_3733_RESULTS)/eco/6_final.spef \
 	    SDC_IN=$(CURDIR)/constraints/ddrc_3733_func.sdc REPORT_OUT=$(GRADE_3733_DIR)/reports/$(GRADE_STAGE).rpt \
 	    $(OPENROAD_EXE) -threads $(NUM_CORES) -no_init -exit flow/report_classes.tcl \
 	    > $(GRADE_3733_DIR)/reports/$(GRADE_STAGE).log 2>&1 \

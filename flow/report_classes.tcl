@@ -11,7 +11,8 @@
 # total negative slack and the SLVT share of the logic cells.
 #
 # DB_IN, SDC_IN, REPORT_OUT; CORNER (slow or fast, default slow),
-# PARASITICS (default placement), SPEF_IN, ENDPOINTS (default 500)
+# PARASITICS (default placement), CLOCK_TREE=1 for a placed database with
+# its tree, SPEF_IN, ENDPOINTS (default 500)
 
 set corner     [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}]
@@ -33,11 +34,12 @@ read_db $::env(DB_IN)
 
 # After the tree the port budgets follow it and the clocks are propagated;
 # at placement they are ideal.
-if {$parasitics ne "placement"} {
+set tree [expr {$parasitics ne "placement" || ([info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE))}]
+if {$tree} {
     set ::clock_tree_built 1
 }
 read_sdc $::env(SDC_IN)
-if {$parasitics ne "placement"} {
+if {$tree} {
     set_propagated_clock [all_clocks]
 }
 source /opt/orfs/flow/platforms/asap7/setRC.tcl
