@@ -23,7 +23,8 @@ GRADE_FLOW :=
 else
 SDC_STEM   := constraints/ddrc_$(GRADE)
 BUILD      := $(CURDIR)/build/ddrc_$(GRADE)
-GRADE_FLOW := SDC_FILE=$(CURDIR)/$(SDC_STEM)_func.sdc DDRC_SDC=$(CURDIR)/$(SDC_STEM)_func.sdc
+GRADE_FLOW := SDC_FILE=$(CURDIR)/$(SDC_STEM)_func.sdc DDRC_SDC=$(CURDIR)/$(SDC_STEM)_func.sdc \
+              $(if $(GRADE_PINS),FOOTPRINT_TCL=$(GRADE_PINS))
 endif
 SYNTH_SDC := $(SDC_STEM)_func.sdc
 SHIFT_SDC := $(SDC_STEM)_shift.sdc
@@ -541,7 +542,9 @@ GRADE_3733_DESIGN  := $(GRADE_3733_DIR)/design.json
 GRADE_3733_BUILD   := $(ECO_TREE)/build/ddrc_3733
 GRADE_3733_RESULTS := $(GRADE_3733_BUILD)/results/asap7/ddrc
 GRADE_3733_REPORTS := $(GRADE_3733_BUILD)/reports/asap7/ddrc
-GRADE_3733         = $(MAKE) --no-print-directory -C $(ECO_TREE) GRADE=3733 NUM_CORES=$(NUM_CORES)
+GRADE_3733_PINS    := $(GRADE_3733_DIR)/pins.tcl
+GRADE_3733         = $(MAKE) --no-print-directory -C $(ECO_TREE) GRADE=3733 NUM_CORES=$(NUM_CORES) \
+                     GRADE_PINS=$(GRADE_3733_PINS)
 
 .PHONY: grade-3733-sdc grade-3733-sdc-check grade-3733-sdc-test grade-3733-source grade-3733-sim \
         grade-3733-synth grade-3733-floorplan grade-3733-place grade-3733-cts grade-3733-route \
@@ -581,12 +584,22 @@ grade-3733-source: eco-source
 grade-3733-sim: eco-source
 	$(ECO_SIM) sim SIM_PERIOD=$(GRADE_3733_PERIOD) SIM_DIR=$(GRADE_3733_DIR)/sim
 
+# The grade keeps release 1.1's pins: every signal pin is placed where
+# release 1.1's DEF has it, in the floorplan, and the pin placer then has
+# nothing to place.
+.PHONY: grade-3733-pins
+grade-3733-pins: eco-crossbar-layout
+	mkdir -p $(GRADE_3733_DIR)
+	python3 scripts/pin_placement.py --def $(XBAR_RESULTS)/6_final.def --out $(GRADE_3733_PINS).new
+	if cmp -s $(GRADE_3733_PINS).new $(GRADE_3733_PINS); then rm $(GRADE_3733_PINS).new; \
+	else mv $(GRADE_3733_PINS).new $(GRADE_3733_PINS); fi
+
 # Layout stages, each from the stages before it
-grade-3733-synth grade-3733-floorplan grade-3733-place grade-3733-cts grade-3733-route grade-3733-final: eco-tree
+grade-3733-synth grade-3733-floorplan grade-3733-place grade-3733-cts grade-3733-route grade-3733-final: eco-tree grade-3733-pins
 	$(GRADE_3733) $(patsubst grade-3733-%,%,$@)
 
 # The routed database after the timing ECO
-grade-3733: eco-tree
+grade-3733: eco-tree grade-3733-pins
 	$(GRADE_3733) eco
 
 # Own scripts on the grade's layout, run in the patched tree: floorplan
