@@ -658,6 +658,15 @@ grade-3733-report:
 	grep -E "^(cells|corner|worst|tns)" $(GRADE_3733_DIR)/reports/$(GRADE_STAGE).log
 	python3 scripts/path_classes.py $(GRADE_3733_DIR)/reports/$(GRADE_STAGE).rpt --period-ps 1071.43
 
+# The pin placement must stop on a pin of two shapes.
+.PHONY: pin-placement-test
+pin-placement-test:
+	mkdir -p $(GRADE_3733_DIR)
+	if python3 scripts/pin_placement.py --def tests/cases/pin_placement_two_shapes.def \
+	    --out $(GRADE_3733_DIR)/pins-test.tcl; then \
+	    echo "PIN PLACEMENT TEST FAIL a pin of two shapes passed"; exit 1; fi
+	echo "PIN PLACEMENT TEST PASS"
+
 # The class report must stop on a path without its slack line.
 path-classes-test:
 	python3 scripts/path_classes.py tests/cases/path_classes_two.rpt
