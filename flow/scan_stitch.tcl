@@ -98,6 +98,42 @@ proc second_stage {block inst} {
     return [$block findInst $name]
 }
 
+# The two divider flops and the last drain stage are clocked at the head of
+# the ck_root tree, about 300 ps before the port budgets' reference, so
+# none of them may start or end a chain. Where one does, the nearest other
+# flop of the chain (with its second stage, if it is a synchronizer's first
+# stage) takes the end. Chains with no such flop at an end keep their order.
+proc is_head {inst} {
+    set name [$inst getName]
+    expr {[string match {u_clock_reset.ctl_div_q*} $name] || [string match {u_clock_reset.dfi_div_q*} $name]
+          || [string match {u_clock_reset.drain_line\[32\]*} $name]}
+}
+
+proc keep_heads_inside {chain} {
+    set k 0
+    while {$k < [llength $chain] && [is_head [lindex $chain $k]]} {
+        incr k
+    }
+    if {$k > 0 && $k < [llength $chain]} {
+        set last [expr {[is_first_stage [lindex $chain $k]] ? $k + 1 : $k}]
+        set chain [concat [lrange $chain $k $last] [lrange $chain 0 [expr {$k - 1}]] \
+                          [lrange $chain [expr {$last + 1}] end]]
+    }
+    set k [expr {[llength $chain] - 1}]
+    while {$k >= 0 && ([is_head [lindex $chain $k]] || [is_first_stage [lindex $chain $k]])} {
+        incr k -1
+    }
+    if {$k >= 0 && $k < [llength $chain] - 1} {
+        set first $k
+        if {$k > 0 && [is_first_stage [lindex $chain [expr {$k - 1}]]]} {
+            set first [expr {$k - 1}]
+        }
+        set chain [concat [lrange $chain 0 [expr {$first - 1}]] [lrange $chain [expr {$k + 1}] end] \
+                          [lrange $chain $first $k]]
+    }
+    return $chain
+}
+
 set chain_lists {}
 dict for {root members} $flops {
     set count [dict get $share $root]
@@ -135,7 +171,7 @@ dict for {root members} $flops {
                 lappend chain [second_stage $block $inst]
             }
         }
-        lappend chain_lists [list $root $chain]
+        lappend chain_lists [list $root [keep_heads_inside $chain]]
     }
 }
 
