@@ -173,7 +173,8 @@ views-write:
 	# ASAP7 has one RC set, so both extraction corners get the flow's SPEF.
 	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/ddrc_slow.spef
 	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/ddrc_fast.spef
-	cp $(SYNTH_SDC) $(SHIFT_SDC) $(VIEWS)/
+	cp $(SYNTH_SDC) $(VIEWS)/ddrc_func.sdc
+	cp $(SHIFT_SDC) $(VIEWS)/ddrc_shift.sdc
 	python3 scripts/check_views.py --views $(VIEWS) --run $(LAYOUT_RUN) --commit $(VIEWS_COMMIT) \
 	    --macro-lef $(PLATFORM_LEF)/fakeram_256x128.lef --macro-lef $(PLATFORM_LEF)/fakeram7_256x32.lef
 

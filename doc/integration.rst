@@ -537,6 +537,24 @@ models were not tried in a top-level layout. The models have no pin for the
 divided clocks, so their port constraints time the ctl_clk and dfi_clk ports
 against ck_root with multicycles of 2 and 4, and a top must do the same.
 
+LPDDR4-3733 grade: what the SoC takes
+=====================================
+
+The grade is a drop-in for the 3600 grade. Its layout keeps release 1.1's
+ports, pins, pin order and outline (the grade's sign-off configuration holds
+them frozen against release 1.1's DEF and found no change), and ``make
+grade-3733-views`` writes a LEF abstract that is release 1.1's byte for
+byte, so the SoC's floorplan, M7 bands and supply pins stay as they are.
+The SoC takes the grade's own netlist, SPEF, Liberty models and SDC of both
+modes (``build/views-3733``), and programs the timing registers of the next
+section before the controller reset ends. Port budgets are the same in
+picoseconds as the 3600 grade's, against the grade's clocks. The views were
+read back against the grade's sign-off slacks: 10 of 12 figures agree; the
+Liberty model's hold at the ports reads 17.4 ps (SS) and 11.7 ps (FF) below
+the netlist's and is not yet explained, so a top should time the grade's
+ports with the netlist and SPEF until it is (run record LPDDR4-3733 grade,
+first layout).
+
 LPDDR4-3733 grade: timing registers
 ===================================
 

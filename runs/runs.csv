@@ -19,3 +19,6 @@ signoff-sixth,2026-12-21,4,whole sign-off of eco-q4-eighth with the release bars
 ci-alone,2026-12-21,4,CI test (bash .ci/run with an empty home) of clean clones alone on the machine: cf6aae3 ci: 7 passed in 933 s; 034dcf7 ci: 7 passed in 949 s,,,,,,,,,,,README.md
 signoff-seventh,2026-12-21,4,whole sign-off of the crossbar ECO layout with its own configuration and --record; SIGNOFF PASS with 29 checks (frozen and goals among them) and every own check on the ECO layout; 18 figures recorded,81540,18338,see eco record,14290,60.2,20.4 (SS func),0.0,11.8 (FF shift),0 at the router,0,signoff-seventh.rst
 signoff-eighth,2026-12-21,4,comparing run of releases 1.0.1 and 1.1 with the release bars (make signoff SIGNOFF_FLAGS=--release from a clean clone of a70bc6a; 218 min); SIGNOFF PASS for ddrc (29) and ddrc_eco_crossbar (30) with both records agreeing and every own script on both layouts,81540,18338,see eco record,14290,60.2,20.4 (SS func),0.0,11.8 (FF shift),0 at the router,0,release-1.1.rst
+grade-3733-first,2026-12-21,4,LPDDR4-3733 grade at 933 MHz: release 1.1 RTL through the unchanged flow with the grade's SDC; placed -61.2 ps and after the tree +5.0 ps at SS; routed +32.3 ps by the flow's SPEF; frozen failed on 1984 moved pins,82364,18338,,18466 (synth),,32.3 (SS func flow SPEF),0.0,12.5 (FF func flow),0 at the router,not run,grade-3733-first.rst
+grade-3733-second,2026-12-21,4,grade with release 1.1's pins placed in the floorplan; flow SPEF -70.0 ps (scan chain 14 began at a head-of-tree divider flop) and -22.9 ps on 19 port endpoints,82364,18338,,,,-70.0 (SS func flow SPEF),-208.0,5.0 (FF func flow),0 at the router,not run,grade-3733-first.rst
+grade-3733-third,2026-12-21,4,grade with head-of-tree flops kept from the chain ends; every class positive; sign-off --only frozen slack electrical pass (setup +8.8 ps SS and hold +11.6 ps FF at 933 MHz); own scripts pass; views 10 of 12 agree,82364,18338,,,,8.8 (SS func),0.0,11.6 (FF),0 at the router,not run,grade-3733-first.rst
