@@ -91,13 +91,15 @@ and on the ECO layout::
    CLOCK TREE PASS slow
    CLOCK TREE PASS fast
    DEF COMPARE PASS
-   EQCHECK PASS eco-crossbar
    CHECK-SCAN PASS 16 chains shift with the listed length, inversion and flop order (scan_final)
    CHECK-XSTATE PASS every control output known on ck_root edges 72 to 2072 after the release (xstate_rtl)
    CHECK-XSTATE PASS every control output known on ck_root edges 72 to 2072 after the release (xstate_synth)
    CHECK-PHASE PASS 16 releases, ctl_clk and dfi_clk first rise together on ck_root edge 36 after each release (phase_synth)
    CHECK-PHASE PASS 16 releases, ctl_clk and dfi_clk first rise together on ck_root edge 36 after each release (phase_final)
    CHECK-SLVT PASS SLVT 7.32% of logic cells, limit 28%
+
+and the equivalence proof of the ECO netlist against the patched RTL passed
+(``make eco-crossbar-equivalence``).
 
 4. Release 1.1 against release 1.0.1
 ====================================
