@@ -155,8 +155,11 @@ tools are present and runs `scripts/ci.sh`: the bench, coverage and mutation
 checks of the sign-off command in the background, and beside them the flow to
 legal placement with its constraint checks,
 the equivalence proofs of the synthesized and placed netlists, the early
-sign-off, the floorplan check and the own scan, reset and phase checks. It
-ends with a line `ci: N passed, N failed`.
+sign-off, the floorplan check, the own scan, reset and phase checks, the
+checks of the crossbar ECO's scripts, and for the LPDDR4-3733 grade its
+generated constraints, pin placement and class report scripts (each also
+seen to fail on a bad input) and the lock and design checks of
+`signoff/ddrc_3733.toml`. It ends with a line `ci: N passed, N failed`.
 
 The main targets of the Makefile are given in the following table. Each layout
 target runs the stages before it.
