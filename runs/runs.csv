@@ -22,3 +22,4 @@ signoff-eighth,2026-12-21,4,comparing run of releases 1.0.1 and 1.1 with the rel
 grade-3733-first,2026-12-21,4,LPDDR4-3733 grade at 933 MHz: release 1.1 RTL through the unchanged flow with the grade's SDC; placed -61.2 ps and after the tree +5.0 ps at SS; routed +32.3 ps by the flow's SPEF; frozen failed on 1984 moved pins,82364,18338,,18466 (synth),,32.3 (SS func flow SPEF),0.0,12.5 (FF func flow),0 at the router,not run,grade-3733-first.rst
 grade-3733-second,2026-12-21,4,grade with release 1.1's pins placed in the floorplan; flow SPEF -70.0 ps (scan chain 14 began at a head-of-tree divider flop) and -22.9 ps on 19 port endpoints,82364,18338,,,,-70.0 (SS func flow SPEF),-208.0,5.0 (FF func flow),0 at the router,not run,grade-3733-first.rst
 grade-3733-third,2026-12-21,4,grade with head-of-tree flops kept from the chain ends; every class positive; sign-off --only frozen slack electrical pass (setup +8.8 ps SS and hold +11.6 ps FF at 933 MHz); own scripts pass; views 10 of 12 agree,82364,18338,,,,8.8 (SS func),0.0,11.6 (FF),0 at the router,not run,grade-3733-first.rst
+ci-5fe9f4f,2026-12-21,4,CI test (bash .ci/run with an empty home) of a clean clone of 5fe9f4f alone on the machine: ci: 9 passed and 0 failed in 867 s (14.5 minutes) with the grade checks,,,,,,,,,,,README.md

@@ -107,7 +107,7 @@ Release 1.0.1's figures from the same run stand beside them in
 | Mutants                                       | 26 of 30, 14 of 20 control           | 28 of 30, 19 of 20             |                   | signoff-eighth               | closed |
 | Run record                                    | main figures within 2% of the record | 18 of 18 agree                 |                   | signoff-eighth               | closed |
 | Frozen footprint and goals of the ECO         | no unlisted change; 123/147 cells    | pass, 406 nets rerouted        |                   | signoff-eighth               | closed |
-| CI time                                       | 20 minutes aim                       | 15.8 minutes, alone            |                   | CI test of `034dcf7`, alone  | closed |
+| CI time                                       | 20 minutes aim                       | 14.5 minutes, alone            |                   | CI test of `5fe9f4f`, alone  | closed |
 
 The placed count is 98,688 cells against a first estimate of 50,000. The count
 sizes the outline and is not a target, so the plan carries the measured
