@@ -224,7 +224,10 @@ mutants, gate level, equivalence, crossings, power, IR, DRC, LVS, the
 exception audit) has not been run; nor the ``--record`` run, nor release
 1.2's run. The bench of release 1.1 passed 12 of 12 runs at 0.53572 ns in
 the simulator (``make grade-3733-sim``: line cycles 8.000, starving bank
-302 and 53 cycles). The change to the scan stitching leaves the chains of
-releases 1.0.1 and 1.1 as they were by reading, not yet by a rebuild with
-equal DEFs. The Liberty model's hold at the ports is open. No RTL change
+302 and 53 cycles). The change to the scan stitching leaves releases 1.0.1 and 1.1 as they
+were: a clean clone of ``c4c0c32`` built both layouts (``make
+eco-crossbar-layout``, 8 threads, 18 minutes) with the same scan chain list
+and DEFs equal by checksum to those of ``signoff-eighth``
+(``c92c6dcf6e69c28b91fa52720c939e85`` and
+``79d3fa2d0363c4a70a1ed01a98fee54e``). The Liberty model's hold at the ports is open. No RTL change
 was made or needed: every class met at SS with the layout alone.
