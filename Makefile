@@ -192,14 +192,45 @@ views-check:
 	for corner in $(VIEWS_CORNERS); do \
 	    for check in $(VIEWS_CHECKS); do \
 	        view=$${check%%:*}; mode=$${check##*:}; log=$(VIEWS_CHECK)/logs/check_$${view}_$${mode}_$$corner.log; \
-	        VIEW=$$view MODE=$$mode CORNER=$$corner VIEWS_DIR=$(VIEWS_CHECK) WORK_DIR=$(VIEWS_CHECK)/logs \
+	        ports=$$([ $$mode = func ] && echo PORTS_OUT=$(VIEWS_CHECK)/logs/port_hold_$${view}_$$corner.txt); \
+	        env $$ports VIEW=$$view MODE=$$mode CORNER=$$corner VIEWS_DIR=$(VIEWS_CHECK) WORK_DIR=$(VIEWS_CHECK)/logs \
 	        REPORT_JSON=$(SIGNOFF_REPORT) sta -threads $(NUM_CORES) -no_splash -exit flow/views_readback.tcl \
 	            > $$log 2>&1 || failed=1; \
 	        grep -E "^VIEWS CHECK" $$log || tail -5 $$log; \
 	        [ $$(grep -c -E "^VIEWS CHECK .* (agrees|DIFFERS)$$" $$log) -eq 2 ] || failed=1; \
 	    done; \
+	    if echo "$(VIEWS_CHECKS)" | grep -q model:func; then \
+	        python3 scripts/port_gaps.py --title "Port hold, model against netlist, func $$corner (ps)" \
+	            --netlist $(VIEWS_CHECK)/logs/port_hold_netlist_$$corner.txt \
+	            --model $(VIEWS_CHECK)/logs/port_hold_model_$$corner.txt \
+	            > $(VIEWS_CHECK)/logs/port_gaps_$$corner.txt || failed=1; \
+	        cat $(VIEWS_CHECK)/logs/port_gaps_$$corner.txt; \
+	    fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "VIEWS CHECK FAIL"; exit 1; fi; echo "VIEWS CHECK PASS"
+
+# Two builds of the views compared: every file by the checksum in its
+# MANIFEST, and the GDS record by record without its header dates, which
+# views written before the GDS merge left them out still carry.
+VIEWS_A ?= $(VIEWS)
+VIEWS_B ?=
+.PHONY: views-compare
+views-compare:
+	@test -n "$(VIEWS_B)" || { echo "VIEWS COMPARE FAIL no VIEWS_B"; exit 1; }
+	@for side in $(VIEWS_A) $(VIEWS_B); do \
+	    test -s $$side/MANIFEST || { echo "VIEWS COMPARE FAIL no $$side/MANIFEST"; exit 1; }; \
+	done; \
+	work=$$(mktemp -d); \
+	for side in a b; do \
+	    dir=$$([ $$side = a ] && echo $(VIEWS_A) || echo $(VIEWS_B)); \
+	    awk 'NF >= 3 && $$3 ~ /^[0-9a-f]+$$/ && length($$3) == 16 && $$1 != "ddrc.gds" { print $$1, $$2, $$3 }' \
+	        $$dir/MANIFEST > $$work/$$side; \
+	done; \
+	[ -s $$work/a ] || { echo "VIEWS COMPARE FAIL no file read from $(VIEWS_A)/MANIFEST"; exit 1; }; \
+	diff $$work/a $$work/b || { echo "VIEWS COMPARE FAIL"; exit 1; }; \
+	echo "VIEWS COMPARE $$(wc -l < $$work/a) files equal by checksum"; rm -rf $$work; \
+	python3 scripts/gds_same.py $(VIEWS_A)/ddrc.gds $(VIEWS_B)/ddrc.gds || { echo "VIEWS COMPARE FAIL"; exit 1; }; \
+	echo "VIEWS COMPARE PASS"
 
 # The ECO's views against the whole sign-off of the ECO's configuration
 .PHONY: views-check-eco-crossbar
@@ -667,6 +698,27 @@ pin-placement-test:
 	    --out $(GRADE_3733_DIR)/pins-test.tcl; then \
 	    echo "PIN PLACEMENT TEST FAIL a pin of two shapes passed"; exit 1; fi
 	echo "PIN PLACEMENT TEST PASS"
+
+# The port comparison of the views must stop on a line it cannot read, and
+# the GDS comparison must pass a change of dates only and stop on a moved
+# shape or a file cut short.
+.PHONY: port-gaps-test gds-same-test
+port-gaps-test:
+	python3 scripts/port_gaps.py --netlist tests/cases/port_hold_netlist.txt --model tests/cases/port_hold_model.txt
+	if python3 scripts/port_gaps.py --netlist tests/cases/port_hold_netlist.txt \
+	    --model tests/cases/port_hold_unparsed.txt; then \
+	    echo "PORT GAPS TEST FAIL a line without slack passed"; exit 1; fi
+	echo "PORT GAPS TEST PASS"
+
+gds-same-test:
+	rm -rf build/gds-same-test
+	python3 tests/cases/gds_same_cases.py build/gds-same-test
+	python3 scripts/gds_same.py build/gds-same-test/base.gds build/gds-same-test/dated.gds
+	for other in moved cut; do \
+	    if python3 scripts/gds_same.py build/gds-same-test/base.gds build/gds-same-test/$$other.gds; then \
+	        echo "GDS SAME TEST FAIL $$other.gds passed"; exit 1; fi; \
+	done
+	echo "GDS SAME TEST PASS"
 
 # The class report must stop on a path without its slack line.
 path-classes-test:

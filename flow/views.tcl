@@ -136,7 +136,8 @@ write_timing_model -library_name ddrc_$corner $::env(LIB_OUT)
 # multicycle of 2 or 4 periods, and its max budget is tightened by the
 # difference in setup uncertainty, so that it sees the same window as in the
 # netlist. The delays carry the reference register's arrival as in the
-# hand-off SDC. Derates are left out, since the model's arcs hold them.
+# hand-off SDC. Derates are left out: the model's check arcs hold them, and
+# its delay arcs are plain delays that the top's own derate scales.
 set flat_sdc [file join $views ddrc_${corner}_flat.sdc]
 write_sdc -digits 6 $flat_sdc
 set stream [open $flat_sdc]

@@ -92,6 +92,24 @@ if {$view eq "netlist"} {
     read_verilog $wrapper
     link_design ddrc_model_top
     read_sdc [need $views/ddrc_${corner}_model.sdc]
+    # The model's check arcs (setup and hold at its inputs, minimum period)
+    # hold the block's on-chip variation derates, but its delay arcs (clock
+    # to output) are written without them, as a plain delay that the top's
+    # own derate scales. The model's SDC leaves derates out, so the block's
+    # global derates, from the hand-off SDC of this mode and corner, stand
+    # here for the top's. Without them the outputs read up to 5% of their
+    # clock-to-output delay optimistic at hold.
+    set stream [open [need $views/ddrc_${mode}_[string tolower $tag].sdc]]
+    set derates [regexp -all -inline -line {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s*$} [read $stream]]
+    close $stream
+    if {[lsort [lmap {line side factor} $derates {set side}]] ne {early late}} {
+        puts "VIEWS CHECK FAIL no global early and late derate read from $views/ddrc_${mode}_[string tolower $tag].sdc"
+        exit 1
+    }
+    foreach {line side factor} $derates {
+        set_timing_derate -$side $factor
+        puts "model context: set_timing_derate -$side $factor"
+    }
 } else {
     puts "VIEWS CHECK FAIL unknown view $view"
     exit 1
@@ -181,5 +199,38 @@ foreach {side source theirs} $references {
     }
     puts [format "VIEWS CHECK %-7s %-5s %s %-5s %9.1f ps, %-13s %9.1f ps, gap %+7.1f ps (limit %.1f) %s" \
         $view $mode $tag $side $ours $source $theirs $gap $tolerance $verdict]
+}
+
+# -----------------------------------------------------------------------------
+# Hold at each port, for scripts/port_gaps.py
+# -----------------------------------------------------------------------------
+
+# With PORTS_OUT set, the worst hold slack of every data port that a path
+# meets is written, so that the two views can be compared port by port. A
+# clock port is left out: its slack is that of every path it clocks.
+if {[info exists ::env(PORTS_OUT)]} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set stream [open $::env(PORTS_OUT) w]
+    set written 0
+    foreach port [get_ports *] {
+        if {[get_full_name $port] in $clock_ports} {
+            continue
+        }
+        set slack [get_property $port slack_min]
+        if {[string is double -strict $slack] && abs($slack) < 1e20} {
+            puts $stream [format "%s %s %.3f" [get_full_name $port] [get_property $port direction] $slack]
+            incr written
+        }
+    }
+    close $stream
+    if {$written == 0} {
+        puts "VIEWS CHECK FAIL no port hold written to $::env(PORTS_OUT)"
+        exit 1
+    }
 }
 exit $failed

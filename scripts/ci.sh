@@ -65,6 +65,7 @@ run_check floorplan-targets "" make check-floorplan NUM_CORES="$FLOW_THREADS"
 run_check own-checks "" make check-scan-placed check-xstate-rtl check-xstate-synth check-phase-synth
 run_check eco-crossbar-checks "" make eco-crossbar-compare-test eco-crossbar-proof-test
 run_check grade-3733-constraints "PATH CLASSES TEST PASS" make grade-3733-sdc-check grade-3733-sdc-test grade-3733-source pin-placement-test path-classes-test
+run_check views-scripts "GDS SAME TEST PASS" make port-gaps-test gds-same-test
 run_check grade-3733-signoff "SIGNOFF (PASS|OPEN|PARTIAL)" \
     signoff run signoff/ddrc_3733.toml --only lock,design --out build/signoff/ci-3733
 

@@ -84,7 +84,12 @@ def main():
     if empty:
         print(f"ERROR macros still empty: {empty}")
         return 1
-    block.write(args.gds_out)
+    # No dates in the library and cell headers, so that the same layout
+    # gives the same file.
+    options = kdb.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    block.write(args.gds_out, options)
     return 0
 
 
