@@ -532,10 +532,37 @@ Netlist, SPEF, shift   FF      +1004.1          +11.0 (+11.8)    sign-off
 Liberty model, func    FF      +197.2 (+195.2)  +11.9 (+13.1)    sign-off, ports
 =====================  ======  ===============  ===============  ==============
 
+Since the readback gives the models the block's derates (below), the same
+views read the models' port hold 52.1 ps at SS and 11.8 ps at FF, against
+the netlist's 56.6 and 13.1 ps, still within the limit.
+
 The merged GDS went through no DRC or LVS of its own, and the LEF and the
 models were not tried in a top-level layout. The models have no pin for the
 divided clocks, so their port constraints time the ctl_clk and dfi_clk ports
 against ck_root with multicycles of 2 and 4, and a top must do the same.
+
+Two properties of the Liberty models hold for every release and the grade
+(run record Whole sign-off of the LPDDR4-3733 grade, section The model's
+hold at the ports):
+
+- The models' check arcs (setup and hold at the inputs, minimum period)
+  carry the block's on-chip variation derates (early 0.95, late 1.05); their
+  delay arcs (clock to output) carry none, and the model SDC leaves derates
+  out. A top applies its own global derate to the model's delay arcs, as
+  ``make views-check`` does with the block's. Without it, hold at the
+  outputs reads up to 5% of their clock-to-output delay optimistic.
+- The models are pessimistic at hold on every ctl_clk and dfi_clk port, by
+  the spread between the late and early clock arrival on the path that all
+  those registers share, from ck_root through the divider to the divided
+  clock's root: 22.0 ps at SS and 14.2 ps at FF on the grade's layout. The
+  netlist and sign-off remove it as clock reconvergence pessimism, since a
+  port budget's reference register and the port's own registers are on
+  that path, and the SoC's AXI and DFI registers are clocked from
+  ``ctl_clk_out`` and ``dfi_clk_out`` behind it. A model has one clock pin
+  and no clock tree, and the budgets hold the reference register's arrival
+  as a number, so no arc can carry that credit. ``make views-check`` writes
+  each port's hold in both views and compares them by interface
+  (``scripts/port_gaps.py``).
 
 LPDDR4-3733 grade: what the SoC takes
 =====================================
@@ -548,12 +575,21 @@ byte, so the SoC's floorplan, M7 bands and supply pins stay as they are.
 The SoC takes the grade's own netlist, SPEF, Liberty models and SDC of both
 modes (``build/views-3733``), and programs the timing registers of the next
 section before the controller reset ends. Port budgets are the same in
-picoseconds as the 3600 grade's, against the grade's clocks. The views were
-read back against the grade's sign-off slacks: 10 of 12 figures agree; the
-Liberty model's hold at the ports reads 17.4 ps (SS) and 11.7 ps (FF) below
-the netlist's and is not yet explained, so a top should time the grade's
-ports with the netlist and SPEF until it is (run record LPDDR4-3733 grade,
-first layout).
+picoseconds as the 3600 grade's, against the grade's clocks. The grade is
+signed off whole (run ``signoff-ninth``), and its views were read back
+against that run with ``make views-check``: 10 of 12 figures agree. The
+Liberty model's worst hold at the ports reads 18.3 ps (SS) and 11.8 ps (FF)
+below the netlist's, outside the readback limit of 2% of the period (10.7
+ps), and this stays a listed miss. The model is the pessimistic side: every
+ctl_clk and dfi_clk port reads the divided clocks' common-path spread (22.0
+ps at SS, 14.2 ps at FF on this layout) as hold pessimism, which the netlist
+and sign-off remove and no Liberty arc can carry (Hand-off views, above).
+A top that times the grade with the models sees hold at those ports up to
+22 ps worse than it is. It may time them with the netlist and SPEF, or give
+their hold checks that credit; it must not take the credit at the APB
+ports, which agree within 0.3 ps at the outputs and read up to 13.8 ps
+pessimistic at the inputs (run record Whole sign-off of the LPDDR4-3733
+grade, section The model's hold at the ports).
 
 LPDDR4-3733 grade: timing registers
 ===================================

@@ -214,7 +214,8 @@ with its report), 10 of the 12 figures agree within 2% of the period (10.7
 ps, widest gap 5.4 ps); the Liberty model's hold at the ports reads 56.0 ps
 at SS and 17.4 ps at FF against 73.3 and 29.1 ps from the netlist, gaps of
 -17.4 and -11.7 ps. The model is the pessimistic side, but the readback
-fails, and the cause is not yet found.
+fails, and the cause was not found in this run (run record Whole sign-off
+of the LPDDR4-3733 grade, section The model's hold at the ports, gives it).
 
 9. Not run and open
 ===================

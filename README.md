@@ -44,29 +44,35 @@ cells of the patch in yellow, the rest grey. Most lie beside the crossbar's
 registers; the farthest drive endpoints that the patch rebuilt at their own
 input, eight of them in AXI port 1.
 
-**The LPDDR4-3733 grade (release 1.2) is laid out and not signed off.** It
-runs release 1.1's RTL, unchanged, at 933 MHz in the same outline, pins and
-LEF abstract (`make grade-3733`, `signoff/ddrc_3733.toml` with the grade's
-locked limits); its budgets are in the specification (section LPDDR4-3733
-grade) and its register values in the integration notes. Its third layout
-(`runs/grade-3733-first.rst`) passed the sign-off checks run so far,
-`--only frozen,slack,electrical`: setup +8.8 ps at SS and hold +11.6 ps at
-FF at the grade's clocks, ports, pins, pin order and outline those of
-release 1.1. Every own script passed on it. Open: the whole sign-off with
-`--record` and release 1.2's run; the Liberty model's hold at the ports
-reads 17.4 ps (SS) and 11.7 ps (FF) below the netlist's, outside the 2%
-readback limit.
+**The LPDDR4-3733 grade (release 1.2) is signed off; its release run is not
+yet made.** It runs release 1.1's RTL, unchanged, at 933 MHz in the same
+outline, pins and LEF abstract (`make grade-3733`, `signoff/ddrc_3733.toml`
+with the grade's locked limits); its budgets are in the specification
+(section LPDDR4-3733 grade) and its register values in the integration
+notes. The whole sign-off of its third layout with `--record`, from a clean
+clone of `2100d4b` (`runs/signoff-ninth.rst`, run `signoff-ninth`), ended
+`SIGNOFF PASS ddrc_3733: 29 passed`, and every own script passed on it.
+Open: release 1.2's run with the release bars; the Liberty model's hold at
+the ports reads 18.3 ps (SS) and 11.8 ps (FF) below the netlist's, outside
+the 2% readback limit, because a model cannot carry the divided clocks'
+common-path credit (the model is the pessimistic side; integration notes,
+Hand-off views).
 
 | Grade target, 933 MHz                         | Limit            | Measured, SS      | Measured, FF      | Run                               |
 |-----------------------------------------------|------------------|-------------------|-------------------|-----------------------------------|
-| Setup and hold, functional mode               | slack >= 0       | +8.8, +33.0 ps    | +183.5, +11.6 ps  | grade-3733-third, sign-off --only |
-| Setup and hold, shift mode                    | slack >= 0       | +868.4, +33.0 ps  | +975.5, +11.6 ps  | grade-3733-third, sign-off --only |
-| Insertion delay                               | 420 ps           | 396.1 ps          | 261.4 ps          | clock report, grade-3733-third    |
-| ctl_clk skew; crossing skew                   | 80 ps            | 42.7; 17.6 ps     | 31.2; 9.1 ps      | clock report, grade-3733-third    |
-| Forwarded clocks against their registers      | 80 ps            | +30.3, +21.3 ps   | +14.3, +11.5 ps   | clock report, grade-3733-third    |
-| Footprint against release 1.1                 | no change        | 0 changes         |                   | grade-3733-third, frozen          |
-| SLVT share                                    | 28% max          | 8.12%             |                   | own checks, grade-3733-third      |
-| Throughput at 0.53572 ns (simulator)          | 8.0 cycles       | 8.000             |                   | `make grade-3733-sim`             |
+| Setup and hold, functional mode               | slack >= 0       | +8.8, +33.0 ps    | +183.5, +11.6 ps  | signoff-ninth                     |
+| Setup and hold, shift mode                    | slack >= 0       | +868.4, +33.0 ps  | +975.5, +11.6 ps  | signoff-ninth                     |
+| Worst live functional setup (no SI endpoint)  | slack >= 0       | +39.1 ps          | +242.5 ps         | signoff-ninth                     |
+| Insertion delay                               | 420 ps           | 396.1 ps          | 261.4 ps          | clock report, signoff-ninth       |
+| ctl_clk skew; crossing skew                   | 80 ps            | 42.7; 17.6 ps     | 31.2; 9.1 ps      | clock report, signoff-ninth       |
+| Forwarded clocks against their registers      | 80 ps            | +30.3, +21.3 ps   | +14.3, +11.5 ps   | clock report, signoff-ninth       |
+| Footprint against release 1.1                 | no change        | 0 changes         |                   | signoff-ninth, frozen             |
+| Power (TT, workload); IR drop VDD             | 3% drop          | 51.30 mW; 1.21%   |                   | signoff-ninth                     |
+| Cells: synthesis, placed; SLVT share          | 28% SLVT max     | 82,356, 98,355; 8.12% |               | signoff-ninth                     |
+| Bench at 0.536 ns: line cycles; starving bank | 8.0; 833, 377    | 8; 302, 51 cycles |                   | signoff-ninth                     |
+| Coverage lines, branches; mutants             | 90%; 85%, 70%    | 99.2%, 98.2%; 28 of 30, 19 of 20 |    | signoff-ninth                     |
+| Gate level; DRC; LVS                          | pass             | 24 of 24; 0 judged; 0 shorts, 0 opens |  | signoff-ninth                     |
+| Views readback (2% of the period)             | 10.7 ps          | 10 of 12 agree    |                   | make views-check, signoff-ninth   |
 
 ![Routed layout of the LPDDR4-3733 grade by unit, generated by make grade-3733-image (flow/layout_image.tcl)](doc/layout-3733.png "Generated by make grade-3733-image (flow/layout_image.tcl)")
 
@@ -159,7 +165,9 @@ sign-off, the floorplan check, the own scan, reset and phase checks, the
 checks of the crossbar ECO's scripts, and for the LPDDR4-3733 grade its
 generated constraints, pin placement and class report scripts (each also
 seen to fail on a bad input) and the lock and design checks of
-`signoff/ddrc_3733.toml`. It ends with a line `ci: N passed, N failed`.
+`signoff/ddrc_3733.toml`, and the views' port comparison and GDS comparison
+scripts, each seen to fail on a bad input. It ends with a line
+`ci: N passed, N failed`.
 
 The main targets of the Makefile are given in the following table. Each layout
 target runs the stages before it.
@@ -170,7 +178,8 @@ target runs the stages before it.
 | `make final`         | floorplan, placement, clock tree, routing and the final GDS           |
 | `make eco`           | timing repair on the routed database, the layout that sign-off reads |
 | `make views`         | the hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC  |
-| `make views-check`   | each view read back at its corner against the sign-off slacks        |
+| `make views-check`   | each view read back at its corner against the sign-off slacks, and each port's hold compared between the model and the netlist |
+| `make views-compare VIEWS_B=DIR` | two builds of the views compared, file by file and the GDS record by record |
 | `make clock-report`  | the clock tree report at SS and FF                                   |
 | `make signoff`       | both layouts, the `signoff` command on each configuration side by side, and the own checks on each layout |
 | `make image`         | the layout picture in `doc/layout.png`                               |
