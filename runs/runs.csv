@@ -24,3 +24,4 @@ grade-3733-second,2026-12-21,4,grade with release 1.1's pins placed in the floor
 grade-3733-third,2026-12-21,4,grade with head-of-tree flops kept from the chain ends; every class positive; sign-off --only frozen slack electrical pass (setup +8.8 ps SS and hold +11.6 ps FF at 933 MHz); own scripts pass; views 10 of 12 agree,82364,18338,,,,8.8 (SS func),0.0,11.6 (FF),0 at the router,not run,grade-3733-first.rst
 ci-5fe9f4f,2026-12-21,4,CI test (bash .ci/run with an empty home) of a clean clone of 5fe9f4f alone on the machine: ci: 9 passed and 0 failed in 867 s (14.5 minutes) with the grade checks,,,,,,,,,,,README.md
 signoff-ninth,2026-12-22,4,whole sign-off of the LPDDR4-3733 grade with --record from a clean clone of 2100d4b (8 jobs; 208 minutes with the layout builds): SIGNOFF PASS ddrc_3733 29 passed; every own script passed; power 51.30 mW; SLVT 8.12%; worst live functional setup +39.1 ps SS,82356,18338,98355,14227.5,60.0,8.8 (SS func),0.0,11.6 (FF),0 at the router,0 judged,signoff-ninth.rst
+ci-6425a26,2026-12-22,4,CI test (env -i with PATH and an empty HOME; bash .ci/run) of a clean clone of 6425a26 alone on the machine: ci: 10 passed and 0 failed in 826 s (13.8 minutes) with the views scripts tests,,,,,,,,,,,README.md
