@@ -23,7 +23,10 @@ audits of one thread each, functional mode last (10,995 s). Beside the run
 there was the work of section 6: timer sessions of 1 or 2 threads, two
 views readbacks of 2 threads (22:05 to 22:50), and five builds of hand-off
 views with 4 threads, one at a time (22:51 to 23:20), while the audits held
-two cores.
+two cores. The first views readback and some timer sessions ran while the
+run's parallel checks were still going (to 22:18), against the plan of
+keeping that time to reading and writing; the run's slack figures equal
+those of the grade's ``--only`` run, and no check of the run timed out.
 
 The three DEFs that the clone built are, by checksum, release 1.0.1's of
 ``signoff-eighth`` (``c92c6dcf6e69c28b91fa52720c939e85``), release 1.1's
