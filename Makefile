@@ -126,8 +126,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_INPUTS)
 # corner and the SDC of both modes. Each timing view is written in a session
 # of its own corner. The models come from the SDC without set_driving_cell,
 # whose slow cell would enter every arc from a clock port.
-# VIEWS_RESULTS names the layout: the release's by default, the crossbar
-# ECO's for views-eco-crossbar.
+# VIEWS_RESULTS names the layout, the release's by default.
 VIEWS         ?= $(CURDIR)/build/views
 LAYOUT_RUN    ?= eco-q4-eighth
 VIEWS_RESULTS ?= $(ECO_RESULTS)
@@ -140,11 +139,7 @@ PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 views: eco
 	$(MAKE) --no-print-directory views-write
 
-views-eco-crossbar: eco-crossbar-layout
-	$(MAKE) --no-print-directory views-write VIEWS=$(CURDIR)/build/views-eco-crossbar \
-	    VIEWS_RESULTS=$(XBAR_RESULTS) LAYOUT_RUN=eco-crossbar
-
-.PHONY: views-write views-eco-crossbar
+.PHONY: views-write
 views-write:
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/logs
@@ -232,12 +227,6 @@ views-compare:
 	python3 scripts/gds_same.py $(VIEWS_A)/ddrc.gds $(VIEWS_B)/ddrc.gds || { echo "VIEWS COMPARE FAIL"; exit 1; }; \
 	echo "VIEWS COMPARE PASS"
 
-# The ECO's views against the whole sign-off of the ECO's configuration
-.PHONY: views-check-eco-crossbar
-views-check-eco-crossbar:
-	$(MAKE) --no-print-directory views-check VIEWS_CHECK=$(CURDIR)/build/views-eco-crossbar \
-	    SIGNOFF_REPORT=$(CURDIR)/build/signoff/ddrc_eco_crossbar/report.json
-
 # Picture of the routed layout for the README, drawn by OpenROAD's own viewer.
 # The ECO's picture marks the patch's cells in place of the crossbar's.
 define layout_image
@@ -248,9 +237,6 @@ endef
 
 image: eco
 	$(call layout_image,$(ECO_RESULTS),doc/layout.png,,$(ECO_LOGS))
-
-image-eco-crossbar: eco-crossbar-layout
-	$(call layout_image,$(XBAR_RESULTS),doc/layout-eco-crossbar.png,eco_crossbar_* u_crossbar.req_low_first*,$(XBAR_LOGS))
 
 # Clock tree figures at SS and FF from the routed database, kept as a
 # committed report. A missed limit at either corner fails the target.
@@ -272,35 +258,26 @@ CLOCK_REPORT_OUT ?= $(CURDIR)/runs/clock-tree-report.txt
 clock-report: eco
 	$(call clock_report,$(ECO_RESULTS),$(ECO_REPORTS),$(CLOCK_REPORT_OUT),layout run $(LAYOUT_RUN)$(COMMA) database after the ECO)
 
-clock-report-eco-crossbar: eco-crossbar-layout
-	$(call clock_report,$(XBAR_RESULTS),$(XBAR_REPORTS),$(CURDIR)/runs/clock-tree-report-eco-crossbar.txt,the crossbar ECO's database (variant eco-crossbar))
-
-.PHONY: image-eco-crossbar clock-report-eco-crossbar
-
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
 # The whole sign-off of each configuration in SIGNOFF_CONFIGS, side by side,
 # with the own scripts on each layout run meanwhile: signoff/ddrc.toml on
-# the release layout after the timing ECO, signoff/ddrc_eco_crossbar.toml on
-# the crossbar ECO's layout, signoff/ddrc_3733.toml on the LPDDR4-3733
-# grade's layout (SIGNOFF_CONFIGS=ddrc_3733). All run to the end, and any failing fails the
+# the release layout after the timing ECO, signoff/ddrc_3733.toml on the
+# LPDDR4-3733 grade's layout. All run to the end, and any failing fails the
 # target. SIGNOFF_FLAGS=--release applies the release bars, --record renews
 # the record of the configurations named. SIGNOFF_JOBS is for each run.
 SIGNOFF_JOBS    ?= 6
 SIGNOFF_FLAGS   ?=
-SIGNOFF_CONFIGS ?= ddrc ddrc_eco_crossbar
+SIGNOFF_CONFIGS ?= ddrc ddrc_3733
 SIGNOFF_LOGS    := $(CURDIR)/build/signoff-logs
 
-SIGNOFF_BUILD_ddrc              := eco
-SIGNOFF_BUILD_ddrc_eco_crossbar := eco-crossbar-layout eco-source
-SIGNOFF_OWN_ddrc                := check-floorplan clock-report own-checks
-SIGNOFF_OWN_ddrc_eco_crossbar   := own-checks-eco-crossbar
+SIGNOFF_BUILD_ddrc := eco eco-source
+SIGNOFF_OWN_ddrc   := check-floorplan clock-report own-checks
 
-# The grade's [frozen] start is release 1.1's DEF, so both releases are
-# built with it.
-SIGNOFF_BUILD_ddrc_3733 := eco eco-crossbar-layout eco-source grade-3733-source grade-3733
+# The grade's [frozen] start is the release layout's DEF, so both are built.
+SIGNOFF_BUILD_ddrc_3733 := eco eco-source grade-3733-source grade-3733
 SIGNOFF_OWN_ddrc_3733   := grade-3733-own-checks
 
 signoff: $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_BUILD_$(config)))
@@ -349,14 +326,17 @@ check-floorplan: $(BUILD)/placed.def
 	    --chains $(REPORTS)/scan_chains.txt
 
 # -----------------------------------------------------------------------------
-# Crossbar ECO: copies of the frozen sources with eco/crossbar applied
+# Patched copies: the sources with the crossbar's bench patch applied
 # -----------------------------------------------------------------------------
 
-# The copies are made again on every call, and only files whose content
-# changed are written over, so the simulators and synthesis rebuild only
-# after a change. A subset of ECO_PATCHES needs an ECO_DIR of its own.
+# The bench's crossbar checker, reference model and bench package are kept as
+# release 1.0 had them, and eco/crossbar/bench.patch brings them to the
+# crossbar arbiter of release 1.1, which the RTL holds. The sign-off reads the
+# patched copies. They are made again on every call, and only files whose
+# content changed are written over, so the simulators and synthesis rebuild
+# only after a change. A subset of ECO_PATCHES needs an ECO_DIR of its own.
 ECO_DIR     ?= $(CURDIR)/build/eco-crossbar
-ECO_PATCHES ?= $(sort $(wildcard eco/crossbar/*.patch))
+ECO_PATCHES ?= eco/crossbar/bench.patch
 ECO_SOURCE  := $(ECO_DIR)/src
 ECO_TREE    := $(ECO_DIR)/tree
 ECO_SIM      = $(MAKE) --no-print-directory -C $(ECO_SOURCE) -f $(CURDIR)/tools/sim.mk SIM_DIR=$(ECO_DIR)/sim
@@ -375,10 +355,10 @@ define eco_copy
 	rm -rf $(1).stage
 endef
 
-.PHONY: eco-source eco-sim eco-sim-verilator eco-tree eco-synth eco-signoff
+.PHONY: eco-source eco-sim eco-sim-verilator eco-tree eco-synth
 
 # The design description of the patched copy names its files by their path
-# from the root, as the ECO's sign-off configuration reads it.
+# from the root, as the sign-off configurations read it.
 ECO_DESIGN := $(ECO_DIR)/design.json
 
 eco-source:
@@ -400,171 +380,11 @@ eco-tree:
 eco-synth: eco-tree
 	$(MAKE) --no-print-directory -C $(ECO_TREE) synth NUM_CORES=$(NUM_CORES)
 
-ECO_SIGNOFF_CHECKS ?= design,bench,coverage,mutants
-
-eco-signoff: eco-tree
-	cd $(ECO_TREE) && signoff run signoff/ddrc.toml --only $(ECO_SIGNOFF_CHECKS) -j $(SIGNOFF_JOBS) \
-	    --out $(ECO_TREE)/build/so-func
-
-# -----------------------------------------------------------------------------
-# Crossbar ECO on the routed layout, as the variant eco-crossbar
-# -----------------------------------------------------------------------------
-
-# The patch is found between the netlist after the timing ECO and the
-# synthesis of the patched sources, and applied to a copy of the database
-# after the timing ECO. Nothing of the release layout is written.
-XBAR_RESULTS := $(BUILD)/results/asap7/ddrc/eco-crossbar
-XBAR_REPORTS := $(BUILD)/reports/asap7/ddrc/eco-crossbar
-XBAR_LOGS    := $(BUILD)/logs/asap7/ddrc/eco-crossbar
-XBAR_FLOW     = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco-crossbar,$(FLOW))
-XBAR_SYNTH   := $(ECO_TREE)/build/ddrc/results/asap7/ddrc/base/1_2_yosys.v
-XBAR_CHAINS  := $(XBAR_REPORTS)/scan_chains.txt
-
-# The final extraction took 3 ps from the patch's worst path after its
-# repair, so setup is repaired to this margin in ps.
-XBAR_SETUP_MARGIN ?= 15
-
-XBAR_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-XBAR_LIBERTY := $(foreach vt,RVT SLVT,$(XBAR_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-                                      $(XBAR_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-                                      $(XBAR_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-                                      $(XBAR_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-                                      $(XBAR_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
-                $(XBAR_LIB_DIR)/fakeram_256x128.lib $(XBAR_LIB_DIR)/fakeram7_256x32.lib
-
-.PHONY: eco-crossbar-patch eco-crossbar-layout eco-crossbar-timing eco-crossbar-compare \
-        eco-crossbar-compare-test eco-crossbar-proof-test eco-crossbar-equivalence eco-crossbar-scan \
-        eco-crossbar-signoff
-
-$(XBAR_REPORTS)/patch.tcl: $(ECO_RESULTS)/6_final.v $(XBAR_SYNTH) scripts/eco_patch.py scripts/eco_netlist.py
-	mkdir -p $(XBAR_REPORTS) $(XBAR_LOGS)
-	python3 scripts/eco_patch.py --routed $(ECO_RESULTS)/6_final.v --patched $(XBAR_SYNTH) \
-	    $(foreach lib,$(XBAR_LIBERTY),--liberty $(lib)) --ignore-port 'scan_out*' \
-	    --tcl $@ --json $(XBAR_REPORTS)/patch.json > $(XBAR_LOGS)/7_0_patch.log 2>&1 \
-	    || { tail -20 $(XBAR_LOGS)/7_0_patch.log; rm -f $@; exit 1; }
-	grep -E "^(flops|endpoints|  changed|  substitute|  rebuilt|check|ECO PATCH)" $(XBAR_LOGS)/7_0_patch.log
-
-eco-crossbar-patch: eco eco-synth
-	$(MAKE) --no-print-directory $(XBAR_REPORTS)/patch.tcl
-
-eco-crossbar-layout: eco-crossbar-patch
-	$(MAKE) --no-print-directory $(XBAR_RESULTS)/6_final.gds
-
-# The patch is placed and routed in one session, and its timing repaired on
-# a fresh extraction in a second, which writes the fill database.
-XBAR_SESSION = FLOW_DIR=$(CURDIR)/flow REPORTS_DIR=$(XBAR_REPORTS) $(OPENROAD_EXE) -threads $(NUM_CORES) -no_init -exit
-
-$(XBAR_RESULTS)/6_final.gds: $(XBAR_REPORTS)/patch.tcl $(ECO_RESULTS)/6_final.odb \
-                             flow/eco_crossbar.tcl flow/eco_crossbar_repair.tcl flow/eco_place.tcl
-	mkdir -p $(XBAR_RESULTS) $(XBAR_LOGS) $(XBAR_REPORTS)
-	start=$$(date +%s); \
-	DB_IN=$(ECO_RESULTS)/6_final.odb PATCH_TCL=$(XBAR_REPORTS)/patch.tcl DB_OUT=$(XBAR_RESULTS)/6_0_patch.odb \
-	    CHAINS_IN=$(REPORTS)/scan_chains.txt CHAINS_OUT=$(XBAR_CHAINS) \
-	    $(XBAR_SESSION) flow/eco_crossbar.tcl > $(XBAR_LOGS)/7_1_patch.log 2>&1 \
-	    || { tail -20 $(XBAR_LOGS)/7_1_patch.log; exit 1; }; \
-	DB_IN=$(XBAR_RESULTS)/6_0_patch.odb DB_OUT=$(XBAR_RESULTS)/6_1_fill.odb \
-	    SDC_IN=$(CURDIR)/$(SYNTH_SDC) SHIFT_SDC_IN=$(CURDIR)/$(SHIFT_SDC) \
-	    RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	    ECO_SETUP_MARGIN=$(XBAR_SETUP_MARGIN) \
-	    DONT_USE_CELLS="$(LAYOUT_DONT_USE)" ADDED_CELLS=$(XBAR_REPORTS)/added_cells.txt \
-	    TOUCHED_NETS=$(XBAR_REPORTS)/eco_crossbar_nets.txt \
-	    $(XBAR_SESSION) flow/eco_crossbar_repair.tcl > $(XBAR_LOGS)/7_2_repair.log 2>&1 \
-	    || { tail -20 $(XBAR_LOGS)/7_2_repair.log; exit 1; }; \
-	echo "ECO stage $$(( $$(date +%s) - start )) s"
-	grep -hE "^(flop|ECO|fill|patched|after)|DRT-0199" $(XBAR_LOGS)/7_1_patch.log $(XBAR_LOGS)/7_2_repair.log
-	cp $(RESULTS)/6_final.sdc $(XBAR_RESULTS)/6_1_fill.sdc
-	$(XBAR_FLOW) do-6_report do-gds
-
-# Slack of the release layout and of the patched one in both modes at SS
-# and FF, each on its own extraction, with the worst paths through the cells
-# that the patch removes and adds
-XBAR_TIMING = SDC_IN=$(CURDIR)/$(SYNTH_SDC) SHIFT_SDC_IN=$(CURDIR)/$(SHIFT_SDC) \
-              $(OPENROAD_EXE) -threads $(NUM_CORES) -no_init -exit flow/eco_crossbar_timing.tcl
-
-eco-crossbar-timing:
-	rm -f $(XBAR_REPORTS)/timing_before.txt $(XBAR_REPORTS)/timing_after.txt
-	LABEL=before DB_IN=$(ECO_RESULTS)/6_final.odb SPEF_IN=$(ECO_RESULTS)/6_final.spef \
-	    CELLS_FILE=$(XBAR_REPORTS)/removed_cells.txt REPORT_FILE=$(XBAR_REPORTS)/timing_before.txt \
-	    $(XBAR_TIMING) > $(XBAR_LOGS)/8_timing_before.log 2>&1 || { tail -20 $(XBAR_LOGS)/8_timing_before.log; exit 1; }
-	LABEL=after DB_IN=$(XBAR_RESULTS)/6_final.odb SPEF_IN=$(XBAR_RESULTS)/6_final.spef \
-	    CELLS_FILE=$(XBAR_REPORTS)/added_cells.txt REPORT_FILE=$(XBAR_REPORTS)/timing_after.txt \
-	    $(XBAR_TIMING) > $(XBAR_LOGS)/8_timing_after.log 2>&1 || { tail -20 $(XBAR_LOGS)/8_timing_after.log; exit 1; }
-	grep -hE "^(before|after):" $(XBAR_LOGS)/8_timing_before.log $(XBAR_LOGS)/8_timing_after.log
-
-# Every cell outside the patch keeps its place. The check is seen to fail on
-# a layout where one cell beside the patch has moved.
-eco-crossbar-compare:
-	python3 scripts/eco_def_compare.py --before $(ECO_RESULTS)/6_final.def --after $(XBAR_RESULTS)/6_final.def \
-	    --patch $(XBAR_REPORTS)/patch.json --extra-cells $(XBAR_REPORTS)/repair_cells.txt \
-	    --report $(XBAR_REPORTS)/def_compare.txt
-
-# The proof inside the patch search passes two equal netlists and fails on
-# a pair that differs only when sixteen inputs are all 1.
-XBAR_PROOF = python3 scripts/eco_patch.py $(foreach lib,$(XBAR_LIBERTY),--liberty $(lib)) --prove-only $(BUILD)/eco_proof_test
-
-eco-crossbar-proof-test:
-	$(XBAR_PROOF) --routed tests/cases/eco_prove_and16.v --patched tests/cases/eco_prove_and16.v
-	if $(XBAR_PROOF) --routed tests/cases/eco_prove_and16.v --patched tests/cases/eco_prove_zero.v; then \
-	    echo "ECO PROOF TEST FAIL a difference passed"; exit 1; fi
-	echo "ECO PROOF TEST PASS"
-
-eco-crossbar-compare-test:
-	mkdir -p $(BUILD)
-	python3 scripts/eco_def_compare.py --before tests/cases/eco_compare_before.def \
-	    --after tests/cases/eco_compare_after.def --patch tests/cases/eco_compare_patch.json \
-	    --report $(BUILD)/eco_compare_after.txt
-	if python3 scripts/eco_def_compare.py --before tests/cases/eco_compare_before.def \
-	    --after tests/cases/eco_compare_moved.def --patch tests/cases/eco_compare_patch.json \
-	    --report $(BUILD)/eco_compare_moved.txt; then \
-	    echo "DEF COMPARE TEST FAIL a moved cell passed"; exit 1; fi
-	echo "DEF COMPARE TEST PASS"
-
-# Scan shift through every chain of the ECO netlist, by its own chain list
-eco-crossbar-scan:
-	$(MAKE) --no-print-directory check-scan-final CHECK_FINAL_NETLIST=$(XBAR_RESULTS)/6_final.v \
-	    CHECK_CHAINS=$(XBAR_CHAINS) CHECK_DIR=$(BUILD)/eco-crossbar-checks
-
-# The ECO netlist against the patched RTL, run in the patched tree
-eco-crossbar-equivalence: eco-tree
-	$(MAKE) --no-print-directory -C $(ECO_TREE) equivalence-netlist NETLIST_NAME=eco-crossbar \
-	    NETLIST_FILE=$(XBAR_RESULTS)/6_final.v
-
-# The own scripts on the ECO layout: its clock report, the DEF comparison,
-# scan shift of the ECO netlist, four-state reset of the patched RTL and its
-# synthesis, divider phase of that synthesis and of the ECO netlist, cell
-# shares, and the ECO netlist against the patched RTL
-XBAR_CHECKS = CHECK_DIR=$(CURDIR)/build/own-checks-eco-crossbar \
-              CHECK_RTL_FILES="$(addprefix $(ECO_SOURCE)/,$(RTL_FILES))" CHECK_SYNTH_NETLIST=$(XBAR_SYNTH) \
-              CHECK_FINAL_NETLIST=$(XBAR_RESULTS)/6_final.v CHECK_CHAINS=$(XBAR_CHAINS) \
-              CHECK_FINAL_DEF=$(XBAR_RESULTS)/6_final.def
-
-.PHONY: own-checks-eco-crossbar
-own-checks-eco-crossbar: clock-report-eco-crossbar eco-crossbar-compare eco-crossbar-equivalence
-	$(MAKE) --no-print-directory -k $(XBAR_CHECKS) check-scan-final check-xstate-rtl check-xstate-synth \
-	    check-phase-synth check-phase-final check-slvt
-
-# Sign-off checks on the ECO layout, from a scratch copy of the patched tree
-# whose files name the variant's netlist, DEF and GDS. The release
-# configuration is not touched.
-XBAR_SIGNOFF_TREE   := $(ECO_DIR)/signoff-tree
-XBAR_SIGNOFF_CHECKS ?= timing,electrical,drc
-
-eco-crossbar-signoff: eco-tree
-	rm -rf $(XBAR_SIGNOFF_TREE)
-	mkdir -p $(XBAR_SIGNOFF_TREE)
-	rsync -r --exclude=/build $(ECO_TREE)/ $(XBAR_SIGNOFF_TREE)/
-	sed -i -e 's|^synth = .*|synth = "$(XBAR_SYNTH)"|' -e 's|^def   = .*|def   = "$(XBAR_RESULTS)/6_final.def"|' \
-	    -e 's|^gds   = .*|gds   = "$(XBAR_RESULTS)/6_final.gds"|' $(XBAR_SIGNOFF_TREE)/signoff/ddrc.toml
-	test $$(grep -cF '$(XBAR_RESULTS)/6_final' $(XBAR_SIGNOFF_TREE)/signoff/ddrc.toml) -eq 2 \
-	    || { echo "ECO FAIL the scratch configuration does not name the ECO layout"; exit 1; }
-	cd $(XBAR_SIGNOFF_TREE) && signoff run signoff/ddrc.toml --only $(XBAR_SIGNOFF_CHECKS) -j $(SIGNOFF_JOBS) \
-	    --out $(CURDIR)/build/so-eco
-
 # -----------------------------------------------------------------------------
 # LPDDR4-3733 grade
 # -----------------------------------------------------------------------------
 
-# The grade lays out the RTL of release 1.1, the patched tree, by the same
+# The grade lays out the release's RTL in the patched tree, by the same
 # flow at its own periods (GRADE=3733), into the tree's build/ddrc_3733. Its
 # constraints are written from the 3600 grade's by scripts/grade_sdc.py and
 # kept in the repository; grade-3733-sdc-check finds them current.
@@ -606,23 +426,23 @@ grade-3733-sdc-test:
 	    echo "GRADE SDC TEST FAIL an edited grade SDC passed the check"; exit 1; fi
 	echo "GRADE SDC TEST PASS"
 
-# Design description of the grade: release 1.1's patched copy at the grade's
+# Design description of the grade: the release's patched copy at the grade's
 # ck_root period, with the grade's constraints
 grade-3733-source: eco-source
 	python3 scripts/eco_design.py --design design.json --folder $(patsubst $(CURDIR)/%,%,$(ECO_SOURCE)) \
 	    --clock ck_root=$(GRADE_3733_PERIOD) --flow-sdc constraints/ddrc_3733_func.sdc --out $(GRADE_3733_DESIGN)
 
-# The bench of release 1.1 at the grade's period, in the simulator
+# The release's bench at the grade's period, in the simulator
 grade-3733-sim: eco-source
 	$(ECO_SIM) sim SIM_PERIOD=$(GRADE_3733_PERIOD) SIM_DIR=$(GRADE_3733_DIR)/sim
 
-# The grade keeps release 1.1's pins: every signal pin is placed where
-# release 1.1's DEF has it, in the floorplan, and the pin placer then has
-# nothing to place.
+# The grade keeps the 3600 grade's pins: every signal pin is placed where
+# the release layout's DEF has it, in the floorplan, and the pin placer then
+# has nothing to place.
 .PHONY: grade-3733-pins
-grade-3733-pins: eco-crossbar-layout
+grade-3733-pins: eco
 	mkdir -p $(GRADE_3733_DIR)
-	python3 scripts/pin_placement.py --def $(XBAR_RESULTS)/6_final.def --out $(GRADE_3733_PINS).new
+	python3 scripts/pin_placement.py --def $(ECO_RESULTS)/6_final.def --out $(GRADE_3733_PINS).new
 	if cmp -s $(GRADE_3733_PINS).new $(GRADE_3733_PINS); then rm $(GRADE_3733_PINS).new; \
 	else mv $(GRADE_3733_PINS).new $(GRADE_3733_PINS); fi
 
@@ -650,13 +470,13 @@ grade-3733-own-checks: grade-3733-clock-report
 	    CHECK_DIR=$(GRADE_3733_DIR)/own-checks
 
 # Hand-off views of the grade into build/views-3733; the LEF abstract must be
-# release 1.1's, byte for byte
+# the 3600 grade's, byte for byte
 grade-3733-views: eco-tree
 	$(GRADE_3733) views VIEWS=$(CURDIR)/build/views-3733 LAYOUT_RUN=$(GRADE_3733_LAYOUT_RUN) \
 	    VIEWS_COMMIT=$$(git describe --always --dirty)
-	cmp build/views-3733/ddrc.lef build/views-eco-crossbar/ddrc.lef \
-	    && echo "GRADE VIEWS LEF the same as release 1.1's" \
-	    || { echo "GRADE VIEWS FAIL the LEF differs from release 1.1's"; exit 1; }
+	cmp build/views-3733/ddrc.lef build/views/ddrc.lef \
+	    && echo "GRADE VIEWS LEF the same as the 3600 grade's" \
+	    || { echo "GRADE VIEWS FAIL the LEF differs from the 3600 grade's"; exit 1; }
 
 grade-3733-views-check:
 	$(MAKE) --no-print-directory views-check VIEWS_CHECK=$(CURDIR)/build/views-3733 \

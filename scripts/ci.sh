@@ -52,6 +52,9 @@ SIGNOFF_ONLY=${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-10}
 FLOW_THREADS=${FLOW_THREADS:-4}
 
+# The configuration reads the patched bench copies.
+run_check eco-source "" make --no-print-directory eco-source
+
 echo "== signoff-function: signoff run signoff/ddrc.toml --only $SIGNOFF_ONLY -j $SIGNOFF_JOBS (in the background)"
 function_start=$SECONDS
 signoff run signoff/ddrc.toml --only "$SIGNOFF_ONLY" -j "$SIGNOFF_JOBS" --out build/signoff/ci \
@@ -63,7 +66,6 @@ run_check equivalence "" make equivalence EQ_THREADS="$FLOW_THREADS"
 run_check early-signoff "SIGNOFF (PASS|OPEN|PARTIAL)" make early NUM_CORES="$FLOW_THREADS"
 run_check floorplan-targets "" make check-floorplan NUM_CORES="$FLOW_THREADS"
 run_check own-checks "" make check-scan-placed check-xstate-rtl check-xstate-synth check-phase-synth
-run_check eco-crossbar-checks "" make eco-crossbar-compare-test eco-crossbar-proof-test
 run_check grade-3733-constraints "PATH CLASSES TEST PASS" make grade-3733-sdc-check grade-3733-sdc-test grade-3733-source pin-placement-test path-classes-test
 run_check views-scripts "GDS SAME TEST PASS" make port-gaps-test gds-same-test
 run_check grade-3733-signoff "SIGNOFF (PASS|OPEN|PARTIAL)" \

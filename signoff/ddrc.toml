@@ -1,9 +1,13 @@
 # ==============================================================================
-# ddrc.toml  sign-off configuration of the ddrc block, release 1.0.1
+# ddrc.toml  sign-off configuration of the ddrc block, release 1.3
 # ==============================================================================
+#
+# The RTL is the repository's. The bench is the patched copy that make
+# eco-source writes under build/eco-crossbar/src, since the locked bench
+# files keep release 1.0's crossbar rule.
 
 include = ["signoff/ddrc.limits.toml", "signoff/ddrc.common.toml"]
-design  = "design.json"
+design  = "build/eco-crossbar/design.json"
 
 # Modes: the constraints of the LPDDR4-3600 grade
 [[mode]]

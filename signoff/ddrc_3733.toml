@@ -1,10 +1,10 @@
 # ==============================================================================
-# ddrc_3733.toml  sign-off configuration of the LPDDR4-3733 grade, release 1.2
+# ddrc_3733.toml  sign-off configuration of the LPDDR4-3733 grade, release 1.3
 # ==============================================================================
 #
 # The grade's locked limits and the implementation settings shared with the
-# 3600 grade. The RTL and the bench are those of release 1.1, the patched
-# copies that make eco-source writes, described at the grade's ck_root period
+# 3600 grade. The RTL and the bench are the patched copies that make
+# eco-source writes, described at the grade's ck_root period
 # by make grade-3733-source. The layout is the grade's routed database after
 # its timing ECO (make grade-3733), built in the patched tree.
 
@@ -26,13 +26,13 @@ def   = "build/eco-crossbar/tree/build/ddrc_3733/results/asap7/ddrc/eco/6_final.
 gds   = "build/eco-crossbar/tree/build/ddrc_3733/results/asap7/ddrc/eco/6_final.gds"
 
 # ------------------------------------------------------------------------------
-# The start: release 1.1's routed database
+# The start: the 3600 grade's routed database
 # ------------------------------------------------------------------------------
 
 # The grade is a drop-in for the 3600 grade: ports, pins, pin order and
-# outline stay those of release 1.1. Placement, clock tree and routing are
+# outline stay those of its layout. Placement, clock tree and routing are
 # the grade's own.
 [frozen]
-start  = "build/ddrc/results/asap7/ddrc/eco-crossbar/6_final.def"
+start  = "build/ddrc/results/asap7/ddrc/eco/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the LPDDR4-3733 grade keeps the footprint of release 1.1 so that the SoC's floorplan takes either grade"
+reason = "the LPDDR4-3733 grade keeps the footprint of the 3600 grade so that the SoC's floorplan takes either grade"
