@@ -117,7 +117,7 @@ budget of 5 ns each way.
 ==============  ====  =====  =================================================
 Signal          Dir   Width  Notes
 ==============  ====  =====  =================================================
-apb_paddr       in    12     byte address, bits [1:0] ignored
+apb_paddr       in    12     byte address, bits [1:0] must be 0
 apb_psel        in    1
 apb_penable     in    1
 apb_pwrite      in    1
@@ -177,22 +177,24 @@ WRAP      2, 4, 8, 16      1, 2, 4, 8, 16      one per run of consecutive beats
 FIXED     1 to 16          1, 2, 4, 8, 16      one per beat
 ========  ===============  ==================  ==================================
 
-A WRAP burst that starts in the middle of its wrap region touches its first
-line twice, at the start and after the wrap, and gets two line requests for
-it.
+A WRAP burst whose wrap region spans more than one line and that starts in
+the middle of it touches its first line twice, at the start and after the
+wrap, and gets two line requests for it. A wrap region within one line gets
+one line request.
 
 Narrow transfers
 ----------------
 
 A beat of size below 16 bytes uses the byte lanes of its address within the
 16-byte chunk, as AXI4 defines. For a write, the port merges consecutive beats
-that fall in one chunk by their strobes and sends each touched chunk once to
-the write buffer, with its 16 byte enables. Exactly the bytes whose strobe is
-set within the lanes of their beat are written, and strobes outside those lanes
-are ignored. A line request is masked when any of the 64 bytes of its line
-is not enabled, and is then issued as MASKED-WRITE. For a read, each beat
-returns the whole chunk that holds its address, so the requested bytes are on
-their own lanes.
+of an INCR or WRAP burst that fall in one chunk by their strobes and sends each
+touched chunk once to the write buffer, with its 16 byte enables. Each FIXED
+beat gets its own line request, and the beats are written in beat order.
+Exactly the bytes whose strobe is set within the lanes of their beat are
+written, and strobes outside those lanes are ignored. A line request is masked
+when any of the 64 bytes of its line is not enabled, and is then issued as
+MASKED-WRITE. For a read, each beat returns the whole chunk that holds its
+address, so the requested bytes are on their own lanes.
 
 Write response
 --------------
@@ -200,8 +202,11 @@ Write response
 A write is acknowledged once its data is buffered. The port sends the line
 request of a line to the bank queue when the last chunk of that line is in the
 write buffer, and raises BVALID in the cycle after the last line request of the
-burst has entered its bank queue. B responses of a port are returned in the
-order in which the bursts were accepted on AW.
+burst has entered its bank queue. With no other request in the way, and the AW
+of the burst accepted before its last W beat, BVALID is raised on the fifth
+ctl_clk edge after the last W handshake, so the B handshake can complete on the
+sixth. B responses of a port are returned in the order in which the bursts were
+accepted on AW.
 
 Read data
 ---------
@@ -214,7 +219,10 @@ following rules give.
 * Reads with the same ID on one port return in the order they were accepted.
 * Reads with different IDs may interleave, at line boundaries only.
 * An R beat leaves within 7 ctl_clk cycles of its data at the DFI pins when
-  its port's R channel is free and nothing older of its ID is outstanding.
+  its port's R channel is free, nothing older of its ID is outstanding, and
+  no other port reads the read buffer. Each beat of another port read first,
+  and each fill of the buffer bank that the granted beat needs, adds one
+  cycle, at most 7 in all.
 * RRESP is SLVERR for a beat whose chunk had an uncorrectable error in the read
   buffer. The beat still carries the data as stored.
 
@@ -338,8 +346,10 @@ CKE, RESET_n and initialization
 
 ``dfi_cke_p0..p3`` and ``dfi_reset_n`` are 0 while the controller is in reset.
 After the controller reset ends, the device is initialized by the sequence in
-the following table. Every step uses the configuration as held in the APB
-registers when the reset ended, including values written during the reset.
+the following table. The initialization starts with the configuration copied
+when the reset ended, including values written during the reset. A
+configuration write while it runs takes effect at once, in every step and
+distance that has not yet begun.
 
 ====  ==========================================================  ==============
 Step  Action                                                      Default time
@@ -355,7 +365,8 @@ Step  Action                                                      Default time
 
 The sequence takes about 2.2 ms with the default values. Until it ends the
 arbiter issues only the initialization commands, and the AXI ready outputs stay
-low.
+low. The first REFpb goes to bank 0, t_refipb cycles after the device is
+ready.
 
 APB registers
 =============
@@ -363,8 +374,11 @@ APB registers
 Access
 ------
 
-The APB port is an APB3 slave. A read completes with one wait state. A write
-that changes controller state (a configuration, MRW or ZQ register) holds
+The APB port is an APB3 slave. A read completes with one wait state. After
+either reset, an access first waits for the configuration copy that follows it
+(STATUS bit 1), up to 4 wait states after the controller reset and up to 5 for
+an access that starts in the first apb_clk cycle after ``apb_presetn`` rises. A
+write that changes controller state (a configuration, MRW or ZQ register) holds
 ``apb_pready`` low until the ctl_clk side has copied every configuration
 register, which takes a few APB cycles. Other writes complete with one wait
 state. Every write to a configuration register copies the whole configuration,
@@ -377,8 +391,9 @@ the following table.
 Access                                                   While
 =======================================================  ====================
 Any access to an unmapped offset                         always
+Any access with ``apb_paddr[1:0]`` not 0                 always
 A write to STATUS, CONTROLLER or ECC                     always
-A write to MRW, or to ZQ with bit 0 set                  controller in reset
+A write to MRW or ZQ                                     controller in reset
 A read of CONTROLLER or ECC                              controller in reset
 =======================================================  ====================
 
@@ -415,11 +430,18 @@ Offset  Name        Access   Reset        Fields
                                           one MRW
 0x044   ZQ          WO       0x00000000   [0] 1 requests one ZQ calibration;
                                           reads as 0
-0x080   STATUS      RO       0x00000000   [0] controller in reset,
-                                          [1] configuration copy pending
+0x080   STATUS      RO       0x00000000   [0] controller in reset, [1] 1 while a
+                                          copy to the controller is outstanding,
+                                          from the start of either reset until
+                                          the copy after it, and from a
+                                          configuration, MRW or ZQ calibration
+                                          request until its copy
 0x084   CONTROLLER  RO       0x00000000   [0] device ready, [1] initialization
-                                          busy, [4] MRW pending, [5] ZQ
-                                          pending, [11:8] refreshes postponed
+                                          busy, [4] a requested MRW has not yet
+                                          issued, [5] a requested ZQ calibration
+                                          has not yet issued its ZQCAL LATCH
+                                          (periodic calibrations are not shown),
+                                          [11:8] refreshes postponed
 0x088   ECC         RO       0x00000000   [15:0] corrected errors,
                                           [31:16] uncorrected errors
 ======  ==========  =======  ===========  =======================================
@@ -438,7 +460,8 @@ Timing parameters
 The timing parameters are given in the following table. Every value is in
 ctl_clk cycles (2 tCK) unless the table says otherwise. Software programs each
 from the device data sheet, rounded up. A channel timer applies across all
-banks and a bank timer to one bank.
+banks and a bank timer to one bank. Each distance is counted from the first
+slot of the earlier command to the first slot of the later one.
 
 ===============  ========  ==================================================  =======
 Parameter        Kind      Minimum distance                                    Reset
@@ -471,8 +494,9 @@ init_mrw         init      CKE high to the first MRW, in 64 cycles             2
 ===============  ========  ==================================================  =======
 
 The full names of the last three are init_reset_cycles, init_cke_cycles and
-init_mrw_cycles. A t_refipb of 0 stops refresh and a zq_interval of 0 stops
-the periodic ZQ calibration, which is meant only for testing. Any other
+init_mrw_cycles. A t_refipb of 0 stops refresh and a zq_interval of 0 stops the
+periodic ZQ calibration, which is meant only for testing. A nonzero t_refipb
+written later starts refresh again within 65,536 cycles of the write. Any other
 parameter of 0 is not supported.
 
 Resets
@@ -526,7 +550,7 @@ following holds.
 * The ECC counts and the controller status are kept, as they are held in the
   controller.
 
-An APB access in the first cycle after the APB reset completes as normal.
+An APB access in the first cycle after the APB reset completes without error.
 
 Both resets
 -----------
@@ -582,13 +606,14 @@ Timing changes during traffic
 -----------------------------
 
 A write to a configuration register takes effect in the controller before the
-write completes on APB, so every command issued after ``apb_pready`` is timed
-with the new value. A command issued before the change keeps the distances
-already counted for it. wr_lat and rd_en_lat must be changed only while no
-read or write command is outstanding, because a change moves the data of
-commands in flight, and their data is then undefined. t_refipb and
+write completes on APB. A distance is counted with the value in effect when the
+earlier of its two commands issued, so every distance that starts after
+``apb_pready`` uses the new value. wr_lat and rd_en_lat must be changed only
+while no read or write command is outstanding, because a change moves the data
+of commands in flight, and their data is then undefined. t_refipb and
 zq_interval take effect at the next interval. The init parameters and the mode
-register values take effect at the next initialization.
+register values are used by the initialization, in every step that has not yet
+begun when they are written, and otherwise at the next initialization.
 
 Illegal bursts
 --------------
@@ -604,11 +629,11 @@ A write to the MRW register asks for one MRW command. While it is pending,
 every bank stops serving row hits and is closed, and the MRW issues once all
 banks are closed. No command issues for t_mrw after it, and traffic then
 resumes. Its order against AXI requests accepted before or after the APB write
-is free. A second MRW or
-ZQ request waits while the previous one of its kind is pending (CONTROLLER bits
-4 and 5). A mode register change that alters the latencies or the burst must
-be made only while the AXI ports are idle, with wr_lat and rd_en_lat updated
-to match before traffic resumes.
+is free. A second MRW or ZQ request waits, with ``apb_pready`` low, while the
+previous one of its kind is pending (CONTROLLER bits 4 and 5). A mode register
+change that alters the latencies or the burst must be made only while the AXI
+ports are idle, with wr_lat and rd_en_lat updated to match before traffic
+resumes.
 
 Bank queues and ports
 ---------------------
