@@ -128,6 +128,22 @@ crossing, with the data held in a register while a toggle handshake passes
 through ``sync_cell`` instances. The held data paths are bounded by
 ``set_max_delay`` of one ctl_clk period (1.111 ns).
 
+After either reset the APB side requests one copy of the whole configuration
+and holds every access until the copy is acknowledged (STATUS bit 1). The
+request toggles on the first apb_clk edge at which the APB domain is out of its
+own reset and sees the controller out of reset. The controller side takes it
+through two ctl_clk synchronizer stages, loads the copy on the next edge and
+toggles the acknowledge on the one after, at most four ctl_clk cycles (4.4 ns)
+after the request and therefore within the same apb_clk cycle. The acknowledge
+passes two apb_clk stages, the waiting access is decoded on the next edge and
+completes on the one after. Counted in apb_clk edges from the start of the
+access phase, for an access that starts in the cycle in which the APB domain
+first sees the controller out of reset, the request follows on edge 1, the
+acknowledge on edges 2 and 3 and the decode on edge 4, and the access completes
+on edge 5, which is 4 wait states. An access that starts in the first cycle
+after ``apb_presetn`` rises waits one more edge for the reset synchronizer to
+release the domain, which is 5 wait states.
+
 Reset sequence
 --------------
 
@@ -292,9 +308,9 @@ Read return pipeline
 --------------------
 
 Read data must reach the R channel within 7 ctl_clk cycles of its arrival at
-the DFI pins when the port's R channel is free and nothing older of its ID is
-outstanding. The planned pipeline takes 6 cycles, which leaves one cycle for
-arbitration of the read buffer between ports. The edges are counted from the
+the DFI pins when the port's R channel is free, nothing older of its ID is
+outstanding and no other port reads the read buffer. The planned pipeline takes
+6 cycles, which leaves one cycle to spare. The edges are counted from the
 ctl_clk edge at which the dfi_clk capture flops take the chunk, and the steps
 are listed in the following table.
 
@@ -316,6 +332,45 @@ The two chunks of one BL16 arrive two cycles apart and alternate between the
 two SRAM banks (bank = chunk bit 0), so a line's fills never meet its own beat
 reads on one macro. The testbench checks the bound on every R beat of the
 ``finding3`` test.
+
+The read buffer takes one beat read a cycle, granted round-robin over the
+ports that present one, and a fill is never stalled. A granted beat read that
+needs the SRAM bank being filled waits, and no other beat read takes that
+cycle. The round-robin lets each other port go first at most once, so a
+waiting beat is passed by at most PORTS - 1 = 3 beat reads. Fills come only
+in every second cycle, because a dfi_clk flop holds its chunk for two ctl_clk
+cycles, and the cycle in which a beat read is first presented is one of them,
+so at most one fill stands before each of the PORTS reads up to and including
+the beat's own. Under contention a beat therefore leaves at most
+2 x PORTS - 1 = 7 cycles later than it would alone. This bound is derived
+only; ``finding3`` checks the uncontended bound.
+
+Write response
+--------------
+
+With no other request in the way, the B response of a burst follows its last
+W handshake by the steps of the following table, counted in ctl_clk edges from
+that handshake. The AW of the burst must have been accepted before its last W
+beat, or the burst registers take one more edge.
+
+====  ========================================================================
+Edge  Step
+====  ========================================================================
+0     last W beat taken into the W skid buffer
+1     beat merged into the chunk register, which offers the chunk to the
+      write buffer
+2     chunk written into the write buffer, line request into the port's
+      write queue
+3     line request in the port's request register, offered to the crossbar
+4     grant into the crossbar's output register, B response staged
+5     BVALID raised
+====  ========================================================================
+
+The B handshake can therefore complete on edge 6. Each of the following adds
+cycles: an earlier line request or error response of the port, a read that
+takes the request register in turn, a chunk or line request of another port
+granted first, a drain of the same write buffer bank, a full bank queue and a
+full B response queue. The figure is derived and not checked by a test.
 
 Crossbar wait
 -------------
@@ -369,6 +424,14 @@ programmed values and holds every line request to it in the project's own RTL
 runs, and it also checks the rule that the bound rests on, that while a port
 that lost is a candidate only such ports are granted. It is left out of the
 sign-off and netlist runs, which may not look inside the design.
+
+T_e counts one REFpb. A gap holds a second one once the other terms reach
+8 x tpbR2pbR - tRP - tRFCpb = 505 cycles, as derived for the lone request
+below, which they do from ``QUEUE_DEPTH`` 6 (526 cycles) at the reset values.
+T_e then takes n x (tRP + tRFCpb) with n as given there. The checker computes
+W with one REFpb and with ``QUEUE_DEPTH`` 4 whatever depth the controller is
+built with, so its bound is exact only at depth 4 and too short at larger
+depths.
 
 The pointer is shared by all banks, so W holds only under the premise above. A
 port granted for another bank between two free entries of the request's bank
@@ -449,9 +512,9 @@ behind an ACT that reopens bank 0 or 1 after a refresh, so
    L = tRAS + tRP + tRRD + 8 = 72 cycles
 
 at the reset values. The terms of the bound are given in the following table,
-in ctl_clk cycles at the reset values and a PHY read latency of 2 dfi_clk
-cycles. The handshake and return terms were measured on requests of the same
-test.
+in ctl_clk cycles at the reset values, ``QUEUE_DEPTH`` 4 and a PHY read latency
+of 2 dfi_clk cycles. The handshake and return terms were measured on requests
+of the same test.
 
 ==================  =====  =====  ===============================================
 Term                Read   Write  Cause
@@ -461,23 +524,33 @@ crossbar                          with its four W beats presented at once and
                                   written into the buffer
 crossbar            224    224    3 x L + 2 x PORTS, one free entry taken by each
                                   streaming port before the request's own
-bank queue          288           4 x L, three older entries and then its own
-                                  PRE, ACT and RD-1
+bank queue          288           QUEUE_DEPTH x L, QUEUE_DEPTH - 1 older entries
+                                  and then its own PRE, ACT and RD-1
 read return         32            2 x rd_en_lat + 2 x PHY latency + 12, of which
                                   4 cycles bring RD-1 to the DFI pins and 8 take
                                   the data from the pins to the R handshake
 B                          2      BVALID in the cycle after the request entered
                                   its bank queue
-refresh             286    143    tRP + tRFCpb for each REFpb of bank 2, two in a
-                                  read and one in a write
+refresh             286    143    tRP + tRFCpb for each of the n REFpb of bank 2,
+                                  two in a read and one in a write at
+                                  QUEUE_DEPTH 4
 bound               833    377
 ==================  =====  =====  ===============================================
 
 One bank's REFpb are at least 8 x tpbR2pbR = 648 cycles apart, because refresh
-goes round the eight banks, so a write's window holds at most one REFpb and a
-read's window, shorter than 1296 cycles, at most two. The test fails when
-either response takes longer than its bound, or when the two streams end
-before it.
+goes round the eight banks. Each REFpb in the window lengthens it by
+tRP + tRFCpb = 143 cycles, so the window holds an n-th REFpb only if the
+bound without refresh, B0, is at least (n - 1) x (648 - 143). The refresh
+term is therefore n x (tRP + tRFCpb) with
+
+   n = floor(B0 / (8 x tpbR2pbR - tRP - tRFCpb)) + 1
+
+which gives one REFpb for a write (B0 = 234) and two for a read (B0 = 547) at
+``QUEUE_DEPTH`` 4. At ``QUEUE_DEPTH`` 12 a read has B0 = 1123, three REFpb and
+a bound of 1552 cycles, while the write's bound does not depend on the depth.
+The bench computes the bound with the terms of ``QUEUE_DEPTH`` 4. The test
+fails when either response takes longer than its bound, or when the two streams
+end before it.
 
 Area and outline
 ================

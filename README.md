@@ -99,7 +99,7 @@ Release 1.0.1's figures from the same run stand beside them in
 | Skew, ctl_clk to dfi_clk at crossing flops    | 80 ps                                | 10.5 ps                        | 8.5 ps            | clock report, eco-crossbar   | closed |
 | Forwarded clocks against their port registers | 80 ps                                | +27.9, +22.8 ps                | +12.6, +14.7 ps   | clock report, eco-crossbar   | closed |
 | Throughput, sustained row-hit reads           | 8.0 ctl_clk cycles a line            | 8.000                          |                   | signoff-eighth               | closed |
-| Read return, DFI pins to R channel            | 7 ctl_clk cycles                     | met (finding3 run)             |                   | signoff-eighth               | closed |
+| Read return, DFI pins to R channel            | 7 ctl_clk cycles with no other port reading the read buffer; at most 7 more under contention (derived, not tested) | met without contention (finding3 run) |                   | signoff-eighth               | closed |
 | Line request wait, bank case of `starve`      | 833 (read), 377 (write) cycles       | 306, 51 cycles                 |                   | signoff-eighth               | closed |
 | Divider phase after 16 resets                 | same ck_root edge                    | edge 36 every time             |                   | own checks of signoff-eighth | closed |
 | Die area (outline fixed at RTL freeze)        | 37,410 um2 max                       | 37,407 um2                     |                   | signoff-eighth               | closed |
