@@ -276,9 +276,13 @@ active low and asynchronous at the pin, and each enters a two-flop
 synchronizer, ``rst_n`` on ck_root and ``apb_presetn`` on the APB clock
 (ck_root in shift mode). ck_root must run while ``rst_n`` is low, and apb_clk
 while ``apb_presetn`` is low, because the reset sequence runs on those clocks.
-At power-up ``rst_n`` must stay low for at least 40 ck_root cycles, which lets
-every flop of the reset sequencer reach a known value. ``apb_presetn`` must
-stay low for at least 3 apb_clk cycles.
+apb_clk must also run from the assertion of ``rst_n`` until STATUS bit 1 reads
+0 after it, because the initialization starts only after the configuration copy
+that follows the controller reset. Otherwise apb_clk may stop while
+``apb_presetn`` is high, no APB transfer is in progress and STATUS bit 1 is 0.
+``rst_n`` must stay low for at least 40 ck_root cycles at every assertion,
+which at power-up also lets every flop of the reset sequencer reach a known
+value. ``apb_presetn`` must stay low for at least 3 apb_clk cycles.
 
 The controller reset runs in the following order on ck_root.
 
@@ -610,6 +614,18 @@ design plan, Refresh and ZQ budget). They are not taken from a device data
 sheet here, and software must check each against the data sheet of the
 device it drives.
 
+The controller counts every distance from the first slot of the earlier
+command to the first slot of the later one (interface specification, Timing
+parameters), and the values below assume that the device counts the same way.
+JESD209-4 is not among the reference documents, so its reference edges were
+not checked. If it counts a distance from the second part of a two-part
+command, the device sees one ctl_clk cycle (2 tCK) less than the programmed
+value wherever a two-part command is followed by a one-part one: t_ras, t_rtp
+and t_wtp to PRE, t_rrd and t_faw from an ACT to a REFpb, and t_mrw before a
+one-part command. Each of these would then need one cycle more. A distance
+from a one-part command to a two-part one would be one cycle longer than
+needed, and a distance between two commands of the same kind is unchanged.
+
 ===============  ===========================  =====  =====  ==================
 Parameter        Device minimum               3600   3733   3600 value at 3733
 ===============  ===========================  =====  =====  ==================
@@ -659,10 +675,13 @@ INIT0     0x01C   0x06DE00B0   0x071F00B7
 INIT1     0x020   0x0000001D   0x0000001E
 ========  ======  ===========  ===========
 
-The initialization counts are used at the end of the controller reset, so
-INIT0 and INIT1, like the timing registers, must be written while
-``rst_n`` holds the controller in reset (a configuration write during the
-reset is copied when it ends; interface specification, Access). With the
+Each initialization count is loaded when its step starts, and a configuration
+write during the initialization takes effect in every step and distance not
+yet begun (interface specification, CKE, RESET_n and initialization). INIT0
+and INIT1, like the timing registers, must therefore be written while
+``rst_n`` holds the controller in reset, so that the whole initialization uses
+them (a configuration write during the reset is copied when it ends; interface
+specification, Access). With the
 3600 reset values, nine of the timing parameters and all three
 initialization counts would break a DRAM timing at 3733, so software must
 write these seven registers before the controller reset is released and
