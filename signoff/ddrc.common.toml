@@ -119,3 +119,14 @@ reason = "address bits 31 and 30 are not decoded by the address map"
 what   = "unread_input"
 names  = ["axi*_wlast"]
 reason = "each port counts W beats from AWLEN, and WLAST is read only by a bench assertion"
+
+# ------------------------------------------------------------------------------
+# Throughput, row-hit writes
+# ------------------------------------------------------------------------------
+
+# The requirement's line every 8 ctl_clk cycles holds for row-hit reads and
+# writes alike. The read goal stands in the locked limits, so the write goal
+# is kept here, where every configuration includes it.
+[[goal]]
+figure = "bench_write_line_cycles"
+max    = 8.0
