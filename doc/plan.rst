@@ -1001,7 +1001,8 @@ also applies the device model's checks and the reference model's data check.
 Test            Traffic and what it shows
 ==============  ==============================================================
 ``workload``    sustained row-hit reads from all four ports with refresh
-                running, then mixed writes and reads to the same rows
+                running, then mixed writes and reads to the same rows, then
+                sustained full-line row-hit writes from all four ports
 ``random``      mixed random traffic on every port with every burst type,
                 size and strobe pattern
 ``reset_ctl``   controller reset alone in mid-traffic, APB accesses during
@@ -1026,9 +1027,14 @@ Test            Traffic and what it shows
                 two others, with its latency held to 416 ctl_clk cycles
 ==============  ==============================================================
 
-The workload run prints ``FIGURE line_cycles N``, the ctl_clk cycles per
-64-byte line over a window of 512 lines of sustained row-hit reads from all
-four ports, with refresh running. The limit is 8.0. Its activity is also used
+The workload run measures the channel rate of row hits for reads and for
+writes, each from all four ports with refresh running. ``FIGURE line_cycles N``
+gives the ctl_clk cycles per 64-byte line over a window of 512 lines of
+sustained reads, and ``FIGURE write_line_cycles N`` the same over 512 lines of
+sustained full-line writes. Both windows start after 64 lines and are taken at
+the DFI pins, from read data returned by the PHY and from write data enable
+respectively. The limit of each is 8.0, and each of the two phases must see at
+least three REFpb. The activity of the whole run, write phase included, is also used
 for the power and IR-drop analysis.
 
 The sign-off bench holds at most twelve runs, so later cases are added as
