@@ -69,7 +69,8 @@ Hand-off views).
 | Footprint against release 1.1                 | no change        | 0 changes         |                   | signoff-ninth, frozen             |
 | Power (TT, workload); IR drop VDD             | 3% drop          | 51.30 mW; 1.21%   |                   | signoff-ninth                     |
 | Cells: synthesis, placed; SLVT share          | 28% SLVT max     | 82,356, 98,355; 8.12% |               | signoff-ninth                     |
-| Bench at 0.536 ns: line cycles; starving bank | 8.0; 833, 377    | 8; 302, 51 cycles |                   | signoff-ninth                     |
+| Bench at 0.536 ns: read line cycles; starving bank | 8.0; 833, 377 | 8; 302, 51 cycles |              | signoff-ninth                     |
+| Bench at 0.536 ns: write line cycles          | 8.0              | 8.000             |                   | make grade-3733-sim, `a95acb4`    |
 | Coverage lines, branches; mutants             | 90%; 85%, 70%    | 99.2%, 98.2%; 28 of 30, 19 of 20 |    | signoff-ninth                     |
 | Gate level; DRC; LVS                          | pass             | 24 of 24; 0 judged; 0 shorts, 0 opens |  | signoff-ninth                     |
 | Views readback (2% of the period)             | 10.7 ps          | 10 of 12 agree    |                   | make views-check, signoff-ninth   |
@@ -88,7 +89,8 @@ RTL `ed8eb55` with `eco/crossbar/rtl.patch`), signed off in run
 `signoff-eighth`; clock figures are from its clock report
 (`runs/clock-tree-report-eco-crossbar.txt`, `make clock-report-eco-crossbar`).
 Release 1.0.1's figures from the same run stand beside them in
-`runs/release-1.1.rst`.
+`runs/release-1.1.rst`. The row-hit write figure comes from the simulator at
+commit `a95acb4`, since no sign-off run has measured it yet.
 
 | Target                                        | Limit                                | Measured, SS                   | Measured, FF      | Run                          | State  |
 |-----------------------------------------------|--------------------------------------|--------------------------------|-------------------|------------------------------|--------|
@@ -98,7 +100,7 @@ Release 1.0.1's figures from the same run stand beside them in
 | Skew in each domain                           | 80 ps                                | 31.4 ps (ctl_clk)              | 22.3 ps           | clock report, eco-crossbar   | closed |
 | Skew, ctl_clk to dfi_clk at crossing flops    | 80 ps                                | 10.5 ps                        | 8.5 ps            | clock report, eco-crossbar   | closed |
 | Forwarded clocks against their port registers | 80 ps                                | +27.9, +22.8 ps                | +12.6, +14.7 ps   | clock report, eco-crossbar   | closed |
-| Throughput, sustained row-hit reads           | 8.0 ctl_clk cycles a line            | 8.000                          |                   | signoff-eighth               | closed |
+| Throughput, sustained row hits, reads and writes | 8.0 ctl_clk cycles a line         | 8.000 reads, 8.000 writes      |                   | signoff-eighth (reads); make sim and make eco-sim, `a95acb4` (writes) | closed |
 | Read return, DFI pins to R channel            | 7 ctl_clk cycles                     | met (finding3 run)             |                   | signoff-eighth               | closed |
 | Line request wait, bank case of `starve`      | 833 (read), 377 (write) cycles       | 306, 51 cycles                 |                   | signoff-eighth               | closed |
 | Divider phase after 16 resets                 | same ck_root edge                    | edge 36 every time             |                   | own checks of signoff-eighth | closed |
