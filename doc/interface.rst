@@ -290,7 +290,7 @@ an operand bit.
 =======  ========================  ==========================
 Command  CS-high edge, CA0 to CA5  CS-low edge, CA0 to CA5
 =======  ========================  ==========================
-ACT-1    H L R12 R13 R14 R15       BA0 BA1 BA2 R11 R10 L
+ACT-1    H L R12 R13 R14 R15       BA0 BA1 BA2 R16 R10 R11
 ACT-2    H H R6 R7 R8 R9           R0 R1 R2 R3 R4 R5
 PRE      L L L L H L               BA0 BA1 BA2 L L L
 PREA     L L L L H H               L L L L L L

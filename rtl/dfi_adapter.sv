@@ -114,7 +114,7 @@ module dfi_adapter
     case (issue.kind)
       CMD_ACT: begin
         issue_first.high = {issue.row[15:12], 2'b01};
-        issue_first.low  = {1'b0, issue.row[10], issue.row[11], issue.bank};
+        issue_first.low  = {issue.row[11], issue.row[10], 1'b0, issue.bank};
       end
       CMD_PRE: begin
         issue_first.high = 6'b010000;
