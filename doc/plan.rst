@@ -1009,7 +1009,9 @@ Test            Traffic and what it shows
                 taken in the first cycle of its ready and checked
 ``reset_apb``   APB reset alone in mid-traffic, and an APB access in the
                 first cycle after it ends
-``finding1``    REFpb followed at once by ready ACTs to other banks
+``finding1``    REFpb followed at once by ready ACTs to other banks, then
+                rows 0x0800 and 0x0000 of bank 5 written with different data
+                and read back, with the CS-low edge of each ACT-1 checked
 ``finding2``    AW and AR to one line, with W held until R returns, then 48
                 lines written with a single-bit error in every write buffer
                 chunk, read back as written and counted as corrected
