@@ -43,8 +43,14 @@ module clock_reset (
   // ---------------------------------------------------------------------------
   // The drain delay is a shift line rather than a counter because a counter
   // never leaves X in a four-state power-up, while the line is filled from the
-  // synchronized rst_n alone. Its extra stage gives the dividers 32 running
-  // edges after the domain resets assert.
+  // synchronized rst_n alone, and its last stage is the divider hold.
+  //
+  // The last two stages are cleared while the synchronized rst_n is low, so
+  // the dividers run for the whole reset even when the line powers up full.
+  // The hold then comes only from ones that a reset shifted in, and it still
+  // ends 33 edges after the synchronized release. The gate feeds
+  // drain_line[31], on the same delayed branch as the synchronizer, so the
+  // path into the last stage at the head of the tree is unchanged.
   logic [DRAIN_EDGES:0]    drain_line;
   logic                    divider_hold;
   logic                    sequence_active;
@@ -53,7 +59,9 @@ module clock_reset (
   logic                    domain_reset_q;
 
   always_ff @(posedge ck_root) begin
-    drain_line <= {drain_line[DRAIN_EDGES-1:0], ~rst_n_sync};
+    drain_line[DRAIN_EDGES-2:0] <= {drain_line[DRAIN_EDGES-3:0], ~rst_n_sync};
+    drain_line[DRAIN_EDGES-1]   <= drain_line[DRAIN_EDGES-2] & rst_n_sync;
+    drain_line[DRAIN_EDGES]     <= drain_line[DRAIN_EDGES-1];
   end
 
   assign divider_hold    = drain_line[DRAIN_EDGES];
@@ -170,10 +178,9 @@ module clock_reset (
   // ---------------------------------------------------------------------------
   // Each domain takes its reset from its own retiming flop only, so the
   // sequencer flop on ck_root drives two flops and not the whole domain,
-  // whose clock arrives some 400 ps later. The dividers run 32 ck_root edges
-  // after assertion, which carries the reset into both retiming flops before
-  // the clocks stop. Release falls on the dfi_clk edge that starts an even
-  // cycle.
+  // whose clock arrives some 400 ps later. The dividers run while rst_n is
+  // low, which carries the reset into both retiming flops. Release falls on
+  // the dfi_clk edge that starts an even cycle.
   logic ctl_reset_q;
   logic dfi_reset_q;
 
