@@ -277,19 +277,25 @@ synchronizer, ``rst_n`` on ck_root and ``apb_presetn`` on the APB clock
 (ck_root in shift mode). ck_root must run while ``rst_n`` is low, and apb_clk
 while ``apb_presetn`` is low, because the reset sequence runs on those clocks.
 At power-up ``rst_n`` must stay low for at least 40 ck_root cycles, which lets
-every flop of the reset sequencer reach a known value. ``apb_presetn`` must
-stay low for at least 3 apb_clk cycles.
+every flop of the reset sequencer reach a known value. The synchronizer takes
+2 ck_root edges, and the first 31 stages of the drain line fill in 31 more, so
+the last sequencer flop is known 33 edges after the assertion. The last two
+stages, which hold the dividers, are cleared by the fourth edge, and the
+dividers run from the fifth. Every control output is 0 within 32 edges, so
+40 cycles leave a margin of 7 edges.
+``apb_presetn`` must stay low for at least 3 apb_clk cycles.
 
 The controller reset runs in the following order on ck_root.
 
 #. The synchronized ``rst_n`` asserts the ctl_clk and dfi_clk domain resets
    through one retiming flop in each domain, and a 33-stage drain line starts
    to fill.
-#. The dividers keep running for 32 ck_root edges, so every register behind
-   them, gated or not, sees the reset. Then both divider flops are held at 1,
-   and ``ctl_clk_out`` and ``dfi_clk_out`` stop low.
-#. After the synchronized release the drain line empties and the dividers
-   restart on a fixed ck_root edge, with ctl_clk and dfi_clk rising together.
+#. The dividers keep running while ``rst_n`` is low, so every register behind
+   them, gated or not, sees the reset.
+#. After the synchronized release both divider flops are held at 1, and
+   ``ctl_clk_out`` and ``dfi_clk_out`` stop low. The drain line empties and
+   the dividers restart on a fixed ck_root edge, with ctl_clk and dfi_clk
+   rising together.
 #. The domain resets stay asserted for 32 further ck_root edges and are then
    released, ``ctl_reset`` on ctl_clk and ``dfi_reset`` on the dfi_clk edge that
    starts an even cycle.
@@ -303,9 +309,11 @@ interface specification (section Resets).
 ==================  ==========================================================
 Reset               Effect while asserted and during its sequence
 ==================  ==========================================================
-``rst_n`` alone     ctl_clk and dfi_clk domains reset, forwarded clocks stop
-                    low after 32 ck_root edges, every AXI ready and valid 0,
-                    transactions in flight dropped without a response,
+``rst_n`` alone     ctl_clk and dfi_clk domains reset, forwarded clocks
+                    running while ``rst_n`` is low and stopped low from its
+                    release to the restart, every AXI ready and valid 0
+                    within 32 ck_root edges, transactions in flight dropped
+                    without a response,
                     ``dfi_cs``, ``dfi_cke``, ``dfi_reset_n``,
                     ``dfi_wrdata_en``, ``dfi_rddata_en`` and
                     ``dfi_init_start`` 0, APB registers kept, accesses that

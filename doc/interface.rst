@@ -488,10 +488,11 @@ Controller reset alone
 While ``rst_n`` is low, and for the reset sequence after it rises, the
 following holds.
 
-* The ctl_clk and dfi_clk domains are reset. The dividers run for 32 ck_root
-  edges after the assertion and then stop, so ``ctl_clk_out`` and
-  ``dfi_clk_out`` stop low until the reset sequence restarts them.
-* Every AXI ready and valid output is 0 within those 32 ck_root edges. AXI
+* The ctl_clk and dfi_clk domains are reset. The dividers keep running while
+  ``rst_n`` is low. After it rises, ``ctl_clk_out`` and ``dfi_clk_out`` stop
+  low until the reset sequence restarts them.
+* Every AXI ready and valid output is 0 within 32 ck_root edges of the
+  assertion, at power-up too. AXI
   transactions in flight are dropped without a response, and buffered write
   data that had not reached the device is lost.
 * ``dfi_cs``, ``dfi_cke``, ``dfi_reset_n``, ``dfi_wrdata_en``,

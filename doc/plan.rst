@@ -138,10 +138,10 @@ active high. ``rst_n`` is synchronized into ck_root by a two-stage
 order below.
 
 #. On assertion the ctl_clk and dfi_clk domain resets are asserted together,
-   and the dividers keep running for 32 ck_root edges so that every register
-   behind them, gated or not, sees the reset.
-#. Both divider flops are cleared and held, so ctl_clk and dfi_clk stop low.
-#. On the synchronized release the dividers restart on a fixed ck_root edge,
+   and the dividers keep running while ``rst_n`` is low, so that every
+   register behind them, gated or not, sees the reset.
+#. On the synchronized release both divider flops are set and held, so
+   ctl_clk and dfi_clk stop low, and they restart on a fixed ck_root edge,
    with ctl_clk and dfi_clk rising together.
 #. The domain resets stay asserted for 32 further ck_root edges and are then
    released through one retiming flop in each domain (``ctl_reset`` on ctl_clk,
@@ -151,6 +151,12 @@ The synchronizer and sequencer flops are reset from the synchronized
 ``rst_n``, so from an all-X power-up the block reaches a known state as soon as
 ``rst_n`` has been low for the synchronizer depth. Because the restart edge is
 fixed, dfi_clk rises on the same ck_root edge after every release.
+
+The hold is taken from the last stage of a 33-stage drain line that fills
+while ``rst_n`` is low. Its last two stages are cleared while the synchronized
+``rst_n`` is low, so a line that powers up full cannot stop the dividers
+before the domains have taken the reset. The hold then lasts from the release
+until the ones that the reset shifted in have passed.
 
 The two divider flops and the last drain stage, which holds them, are clocked
 at the head of the ck_root tree, because the divided clocks start there. Every
@@ -1050,9 +1056,14 @@ generator, seeded from ``+seed`` and a fixed stream number, and each run prints
 a digest of every stream, so a run draws the same stimulus from any start.
 
 Besides the testbench, the project's own scripts run a scan shift simulation
-through every chain, a four-state simulation in which no control output is
-unknown after reset, and the netlist check of the divider phase over 16
-resets.
+through every chain, a four-state simulation in which the control outputs are
+0 from 32 ck_root edges after an assertion that meets a full drain line and no
+control output is unknown after the release, and the netlist check of the
+divider phase over 16 resets. Dividers that run from an unknown state stay
+unknown in a four-state simulation, so the reset check raises ``rst_n`` for
+two ck_root edges before that assertion, which sets them through the hold. A
+power-up with ``rst_n`` low from the start is therefore judged only after the
+release.
 
 A figure measured on a layout names its run and RTL commit. The other
 figures in this document are estimates and Liberty checks.
