@@ -19,6 +19,7 @@ module bank_machine
   output logic                  req_ready,
 
   input  logic                  refresh_force,
+  input  logic                  refresh_hold,
   input  logic                  grant,
   input  issue_t                grant_cmd,
 
@@ -27,6 +28,7 @@ module bank_machine
   output logic [STAMP_BITS-1:0] cand_stamp,
   output logic                  cand_aged,
   output logic                  cand_new,
+  output logic                  cand_forced,
   output logic                  bank_closed,
   output logic                  queue_empty
 );
@@ -72,6 +74,7 @@ module bank_machine
   logic                    cand_is_column_q;
   logic                    cand_is_read_q;
   logic                    cand_is_mwr_q;
+  logic                    cand_forced_q;
   logic                    bank_closed_q;
 
   // ---------------------------------------------------------------------------
@@ -307,6 +310,7 @@ module bank_machine
     end
   end
 
+
   // ---------------------------------------------------------------------------
   // Candidate for the next cycle
   // ---------------------------------------------------------------------------
@@ -426,50 +430,59 @@ module bank_machine
   end
 
   // An empty-queue PRE (refresh closing an idle bank) takes the current stamp,
-  // so it ranks as the youngest candidate.
+  // so it ranks as the youngest of the forced candidates.
   assign cand_stamp_d = entry_valid[0] ? pick_entry.stamp : stamp_now;
 
   // The arbiter's older matrix is built from this cycle's stamps and kinds, so
   // a candidate that changes entry or class is held back one cycle.
-  assign cand_new_d = pick_valid && (!cand_q.valid || (pick_index != cand_index_q) || shifted_q || (pick_column != cand_is_column_q));
+  assign cand_new_d = pick_valid && (!cand_q.valid || (pick_index != cand_index_q) || shifted_q || (pick_column != cand_is_column_q) ||
+                                     (refresh_force != cand_forced_q));
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      cand_q           <= '0;
-      cand_ready_q     <= 1'b0;
-      cand_stamp_q     <= '0;
-      cand_aged_q      <= 1'b0;
-      cand_new_q       <= 1'b0;
-      cand_index_q     <= '0;
-      cand_is_act_q    <= 1'b0;
-      cand_is_pre_q    <= 1'b0;
-      cand_is_column_q <= 1'b0;
-      cand_is_read_q   <= 1'b0;
-      cand_is_mwr_q    <= 1'b0;
-      bank_closed_q    <= 1'b1;
+      cand_q            <= '0;
+      cand_ready_q      <= 1'b0;
+      cand_stamp_q      <= '0;
+      cand_aged_q       <= 1'b0;
+      cand_new_q        <= 1'b0;
+      cand_index_q      <= '0;
+      cand_is_act_q     <= 1'b0;
+      cand_is_pre_q     <= 1'b0;
+      cand_is_column_q  <= 1'b0;
+      cand_is_read_q    <= 1'b0;
+      cand_is_mwr_q     <= 1'b0;
+      cand_forced_q     <= 1'b0;
+      bank_closed_q     <= 1'b1;
     end else begin
-      cand_q           <= cand_d;
-      cand_ready_q     <= pick_valid && pick_ready;
-      cand_stamp_q     <= cand_stamp_d;
-      cand_aged_q      <= pick_valid && entry_valid[0] && pick_entry.aged;
-      cand_new_q       <= cand_new_d;
-      cand_index_q     <= pick_index;
-      cand_is_act_q    <= pick_valid && !pick_column && !pick_pre;
-      cand_is_pre_q    <= pick_valid && pick_pre;
-      cand_is_column_q <= pick_valid && pick_column;
-      cand_is_read_q   <= !pick_entry.write;
-      cand_is_mwr_q    <= pick_entry.write && pick_entry.masked;
+      cand_q            <= cand_d;
+      cand_ready_q      <= pick_valid && pick_ready && !refresh_hold;
+      cand_stamp_q      <= cand_stamp_d;
+      // A held candidate must not hold off the bus direction either, or the
+      // due bank's last column command could wait on it for good.
+      cand_aged_q       <= pick_valid && entry_valid[0] && pick_entry.aged && !refresh_hold;
+      cand_new_q        <= cand_new_d;
+      cand_index_q      <= pick_index;
+      cand_is_act_q     <= pick_valid && !pick_column && !pick_pre;
+      cand_is_pre_q     <= pick_valid && pick_pre;
+      cand_is_column_q  <= pick_valid && pick_column;
+      cand_is_read_q    <= !pick_entry.write;
+      cand_is_mwr_q     <= pick_entry.write && pick_entry.masked;
+      // Under refresh force the bank's last column command and PRE rank
+      // above every entry, since the other banks' traffic would otherwise
+      // hold off the close.
+      cand_forced_q     <= pick_valid && refresh_force;
       // REFpb may follow in the cycle after next: no open row and tRP or
       // tRFCpb run out by then, and no ACT granted now.
-      bank_closed_q    <= !row_open_q && (act_wait_q <= 8'd2) && !grant_act;
+      bank_closed_q     <= !row_open_q && (act_wait_q <= 8'd2) && !grant_act;
     end
   end
 
-  assign cand_ready  = cand_ready_q;
-  assign cand        = cand_q;
-  assign cand_stamp  = cand_stamp_q;
-  assign cand_aged   = cand_aged_q;
-  assign cand_new    = cand_new_q;
-  assign bank_closed = bank_closed_q;
+  assign cand_ready      = cand_ready_q;
+  assign cand            = cand_q;
+  assign cand_stamp      = cand_stamp_q;
+  assign cand_aged       = cand_aged_q;
+  assign cand_new        = cand_new_q;
+  assign cand_forced     = cand_forced_q;
+  assign bank_closed     = bank_closed_q;
 
 endmodule

@@ -15,6 +15,7 @@ module command_arbiter
   input  logic [CANDIDATES-1:0][STAMP_BITS-1:0] cand_stamp,
   input  logic [CANDIDATES-1:0]                 cand_aged,
   input  logic [CANDIDATES-1:0]                 cand_new,
+  input  logic [CANDIDATES-1:0]                 cand_forced,
   input  logic                                  cand_urgent,
 
   output logic [CANDIDATES-1:0]                 grant,
@@ -301,9 +302,10 @@ module command_arbiter
   // ---------------------------------------------------------------------------
   // Older matrix
   // ---------------------------------------------------------------------------
-  // Ranking, highest first: the urgent refresh, column commands, then age.
-  // Equal ages go to the lower index. A candidate whose stamp or class changes
-  // raises cand_new and sits out the cycle in which its row here is stale.
+  // Ranking, highest first: the urgent refresh, a bank under refresh force,
+  // column commands, then age. Equal ages go to the lower index. A candidate
+  // whose stamp or class changes raises cand_new and sits out the cycle in
+  // which its row here is stale.
   logic [STAMP_BITS-1:0] age [CANDIDATES];
   logic [CANDIDATES-1:0] beaten_d [CANDIDATES];
   logic [CANDIDATES-1:0] urgent;
@@ -326,6 +328,8 @@ module command_arbiter
       for (int j = i + 1; j < CANDIDATES; j++) begin
         if (urgent[i] != urgent[j]) begin
           i_first = urgent[i];
+        end else if (cand_forced[i] != cand_forced[j]) begin
+          i_first = cand_forced[i];
         end else if (column_cand[i] != column_cand[j]) begin
           i_first = column_cand[i];
         end else begin

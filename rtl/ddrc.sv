@@ -627,6 +627,7 @@ module ddrc
   logic   [CANDIDATES-1:0][STAMP_BITS-1:0] cand_stamp;
   logic   [CANDIDATES-1:0]                 cand_aged;
   logic   [CANDIDATES-1:0]                 cand_new;
+  logic   [CANDIDATES-1:0]                 cand_forced;
   logic                                    cand_urgent;
   logic   [CANDIDATES-1:0]                 grant;
   issue_t                                  grant_cmd;
@@ -634,6 +635,7 @@ module ddrc
   logic                                    slot_phase;
   logic   [STAMP_BITS-1:0]                 stamp_now;
   logic   [BANKS-1:0]                      refresh_force;
+  logic   [BANKS-1:0]                      refresh_hold;
   logic   [BANKS-1:0]                      bank_closed;
   logic   [BANKS-1:0]                      queue_empty;
 
@@ -642,24 +644,26 @@ module ddrc
       .BANK        (bank),
       .QUEUE_DEPTH (QUEUE_DEPTH)
     ) u_bank_machine (
-      .clk           (bank < BANKS / 2 ? ctl_clk_lower_banks : ctl_clk_upper_banks),
-      .reset         (ctl_reset),
-      .scan_en       (scan_en),
-      .timing        (timing),
-      .stamp_now     (stamp_now),
-      .req_valid     (bank_req_valid[bank]),
-      .req           (bank_req),
-      .req_ready     (bank_req_ready[bank]),
-      .refresh_force (refresh_force[bank]),
-      .grant         (grant[bank]),
-      .grant_cmd     (grant_cmd),
-      .cand_ready    (cand_ready[bank]),
-      .cand          (cand[bank]),
-      .cand_stamp    (cand_stamp[bank]),
-      .cand_aged     (cand_aged[bank]),
-      .cand_new      (cand_new[bank]),
-      .bank_closed   (bank_closed[bank]),
-      .queue_empty   (queue_empty[bank])
+      .clk             (bank < BANKS / 2 ? ctl_clk_lower_banks : ctl_clk_upper_banks),
+      .reset           (ctl_reset),
+      .scan_en         (scan_en),
+      .timing          (timing),
+      .stamp_now       (stamp_now),
+      .req_valid       (bank_req_valid[bank]),
+      .req             (bank_req),
+      .req_ready       (bank_req_ready[bank]),
+      .refresh_force   (refresh_force[bank]),
+      .refresh_hold    (refresh_hold[bank]),
+      .grant           (grant[bank]),
+      .grant_cmd       (grant_cmd),
+      .cand_ready      (cand_ready[bank]),
+      .cand            (cand[bank]),
+      .cand_stamp      (cand_stamp[bank]),
+      .cand_aged       (cand_aged[bank]),
+      .cand_new        (cand_new[bank]),
+      .cand_forced     (cand_forced[bank]),
+      .bank_closed     (bank_closed[bank]),
+      .queue_empty     (queue_empty[bank])
     );
   end
 
@@ -676,6 +680,7 @@ module ddrc
     .cand_stamp   (cand_stamp),
     .cand_aged    (cand_aged),
     .cand_new     (cand_new),
+    .cand_forced  (cand_forced),
     .cand_urgent  (cand_urgent),
     .grant        (grant),
     .grant_cmd    (grant_cmd),
@@ -725,6 +730,7 @@ module ddrc
     .cand_new          (cand_new[BANKS]),
     .cand_urgent       (cand_urgent),
     .refresh_force     (refresh_force),
+    .refresh_hold      (refresh_hold),
     .device_ready      (device_ready),
     .init_busy         (init_busy),
     .refresh_postponed (refresh_postponed),
@@ -734,7 +740,8 @@ module ddrc
   );
 
   // The refresh candidate has its own urgent level and is never aged.
-  assign cand_aged[BANKS] = 1'b0;
+  assign cand_aged[BANKS]   = 1'b0;
+  assign cand_forced[BANKS] = 1'b0;
 
 
   // ---------------------------------------------------------------------------

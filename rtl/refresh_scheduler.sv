@@ -35,6 +35,7 @@ module refresh_scheduler
   output logic                  cand_new,
   output logic                  cand_urgent,
   output logic [BANKS-1:0]      refresh_force,
+  output logic [BANKS-1:0]      refresh_hold,
 
   output logic                  device_ready,
   output logic                  init_busy,
@@ -100,6 +101,7 @@ module refresh_scheduler
   logic                  cand_new_q;
   logic                  cand_urgent_q;
   logic [BANKS-1:0]      refresh_force_q;
+  logic [BANKS-1:0]      refresh_hold_q;
 
   // ---------------------------------------------------------------------------
   // Granted command
@@ -457,12 +459,14 @@ module refresh_scheduler
     cand_d.mr_data = pick_data;
   end
 
-  // bank close requests
+  // bank close requests, and at the urgent level every other bank held
   logic [BANKS-1:0] force_d;
+  logic [BANKS-1:0] hold_d;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       force_d[b] = running && (mrw_pending_q || ((due_bank_q == BANK_BITS'(b)) && ((owed_q >= 4'(FORCE_LEVEL)) || ((owed_q != '0) && queue_empty[b]))));
+      hold_d[b]  = running && (owed_q >= 4'(URGENT_LEVEL)) && (due_bank_q != BANK_BITS'(b));
     end
   end
 
@@ -474,6 +478,7 @@ module refresh_scheduler
       cand_new_q      <= 1'b0;
       cand_urgent_q   <= 1'b0;
       refresh_force_q <= '0;
+      refresh_hold_q  <= '0;
     end else begin
       cand_q          <= cand_d;
       cand_ready_q    <= pick_valid && pick_ready;
@@ -481,6 +486,7 @@ module refresh_scheduler
       cand_new_q      <= pick_valid && (!cand_q.valid || (event_stamp_q != cand_stamp_q) || (urgent_d != cand_urgent_q));
       cand_urgent_q   <= urgent_d;
       refresh_force_q <= force_d;
+      refresh_hold_q  <= hold_d;
     end
   end
 
@@ -493,6 +499,7 @@ module refresh_scheduler
   assign cand_new          = cand_new_q;
   assign cand_urgent       = cand_urgent_q;
   assign refresh_force     = refresh_force_q;
+  assign refresh_hold      = refresh_hold_q;
   assign device_ready      = device_ready_q;
   assign init_busy         = init_busy_q;
   assign refresh_postponed = owed_q;
