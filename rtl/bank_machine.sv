@@ -30,6 +30,7 @@ module bank_machine
   output logic                  cand_new,
   output logic                  cand_forced,
   output logic                  bank_closed,
+  output logic                  bank_precharged,
   output logic                  queue_empty
 );
 
@@ -62,6 +63,7 @@ module bank_machine
   logic [7:0]              column_wait_q;
   logic [7:0]              pre_wait_q;
   logic [7:0]              mwr_wait_q;
+  logic                    refresh_wait_q;
 
   issue_t                  cand_q;
   logic                    cand_ready_q;
@@ -76,6 +78,7 @@ module bank_machine
   logic                    cand_is_mwr_q;
   logic                    cand_forced_q;
   logic                    bank_closed_q;
+  logic                    bank_precharged_q;
 
   // ---------------------------------------------------------------------------
   // Clock gate
@@ -310,6 +313,16 @@ module bank_machine
     end
   end
 
+  // act_wait_q holds tRFCpb rather than tRP
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      refresh_wait_q <= 1'b0;
+    end else if (refresh_hit) begin
+      refresh_wait_q <= 1'b1;
+    end else if (grant_act || grant_pre) begin
+      refresh_wait_q <= 1'b0;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Candidate for the next cycle
@@ -453,6 +466,7 @@ module bank_machine
       cand_is_mwr_q     <= 1'b0;
       cand_forced_q     <= 1'b0;
       bank_closed_q     <= 1'b1;
+      bank_precharged_q <= 1'b1;
     end else begin
       cand_q            <= cand_d;
       cand_ready_q      <= pick_valid && pick_ready && !refresh_hold;
@@ -474,6 +488,8 @@ module bank_machine
       // REFpb may follow in the cycle after next: no open row and tRP or
       // tRFCpb run out by then, and no ACT granted now.
       bank_closed_q     <= !row_open_q && (act_wait_q <= 8'd2) && !grant_act;
+      // An MRW waits for the precharge but not for tRFCpb
+      bank_precharged_q <= !row_open_q && ((act_wait_q <= 8'd2) || refresh_wait_q) && !grant_act;
     end
   end
 
@@ -484,5 +500,6 @@ module bank_machine
   assign cand_new        = cand_new_q;
   assign cand_forced     = cand_forced_q;
   assign bank_closed     = bank_closed_q;
+  assign bank_precharged = bank_precharged_q;
 
 endmodule

@@ -637,6 +637,7 @@ module ddrc
   logic   [BANKS-1:0]                      refresh_force;
   logic   [BANKS-1:0]                      refresh_hold;
   logic   [BANKS-1:0]                      bank_closed;
+  logic   [BANKS-1:0]                      bank_precharged;
   logic   [BANKS-1:0]                      queue_empty;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : u_bank
@@ -663,6 +664,7 @@ module ddrc
       .cand_new        (cand_new[bank]),
       .cand_forced     (cand_forced[bank]),
       .bank_closed     (bank_closed[bank]),
+      .bank_precharged (bank_precharged[bank]),
       .queue_empty     (queue_empty[bank])
     );
   end
@@ -722,6 +724,7 @@ module ddrc
     .zq_request_done   (zq_accept),
     .dfi_init_complete (init_complete_configured),
     .bank_closed       (bank_closed),
+    .bank_precharged   (bank_precharged),
     .queue_empty       (queue_empty),
     .grant             (grant[BANKS]),
     .cand_ready        (cand_ready[BANKS]),

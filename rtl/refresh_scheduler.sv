@@ -26,6 +26,7 @@ module refresh_scheduler
 
   input  logic                  dfi_init_complete,
   input  logic [BANKS-1:0]      bank_closed,
+  input  logic [BANKS-1:0]      bank_precharged,
   input  logic [BANKS-1:0]      queue_empty,
   input  logic                  grant,
 
@@ -379,7 +380,7 @@ module refresh_scheduler
   issue_t     cand_d;
 
   assign due_closed = bank_closed[due_bank_q];
-  assign all_closed = &bank_closed;
+  assign all_closed = &bank_precharged;
   assign urgent_d   = running && (owed_q >= 4'(URGENT_LEVEL));
 
   // initialization mode registers
@@ -400,7 +401,8 @@ module refresh_scheduler
 
   // Order in operation: a refresh at the force level, ZQ latch, ZQ start, a
   // requested MRW, then any owed refresh. A requested MRW waits for every bank
-  // to close.
+  // to close, but not for the tRFCpb of a refreshed bank, which can outlast
+  // t_refipb and would let the force level take the slot every interval.
   always_comb begin
     pick_valid = 1'b0;
     pick_ready = 1'b0;
