@@ -574,9 +574,11 @@ Refresh and ZQ against traffic
 Refresh and ZQ calibration never change data and never reorder requests. They
 only delay commands. A bank being refreshed is unavailable for tRFCpb after its
 REFpb, and a REFpb waits for its bank to close. A due bank with an empty queue
-is closed at once. Up to eight REFpb may be postponed. From six postponed, the due bank stops serving row hits and is
-closed, and at eight the REFpb is issued before any other command. After a
-ZQCAL LATCH no command issues for t_zqlat.
+is closed at once. Up to eight REFpb may be postponed. From six postponed, the
+due bank stops serving row hits and is closed ahead of the other banks'
+requests. At eight, the other banks take no command from the second cycle
+after the count reaches eight until the REFpb has issued. After a ZQCAL LATCH
+no command issues for t_zqlat.
 
 Timing changes during traffic
 -----------------------------
@@ -602,13 +604,13 @@ Mode register writes during traffic
 
 A write to the MRW register asks for one MRW command. While it is pending,
 every bank stops serving row hits and is closed, and the MRW issues once all
-banks are closed. No command issues for t_mrw after it, and traffic then
-resumes. Its order against AXI requests accepted before or after the APB write
-is free. A second MRW or
-ZQ request waits while the previous one of its kind is pending (CONTROLLER bits
-4 and 5). A mode register change that alters the latencies or the burst must
-be made only while the AXI ports are idle, with wr_lat and rd_en_lat updated
-to match before traffic resumes.
+banks are closed. A bank within tRFCpb of its REFpb counts as closed. No
+command issues for t_mrw after it, and traffic then resumes. Its order against
+AXI requests accepted before or after the APB write is free. A second MRW or ZQ
+request waits while the previous one of its kind is pending (CONTROLLER bits 4
+and 5). A mode register change that alters the latencies or the burst must be
+made only while the AXI ports are idle, with wr_lat and rd_en_lat updated to
+match before traffic resumes.
 
 Bank queues and ports
 ---------------------

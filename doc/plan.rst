@@ -197,16 +197,16 @@ REFpb                           every ACT and REFpb (tRRD, tpbR2pbR)
 PRE or PREA                     every PRE and PREA (tPPD)
 ==============================  ==============================================
 
-The nine candidates are ranked one cycle ahead into a 9x9 older matrix, so
-only the select, the command mux and the timer update lie in the loop. The
-refresh candidate at its urgent level ranks first, column commands rank above
-row commands, and age decides within each class, with equal ages going to the
-lower candidate number. Within a bank, an entry older than ``age_cap`` is
-offered before any row hit. A bank candidate is as old as its queue entry. The
-refresh candidate is as old as the scheduler's latest event, which is a refresh
-interval tick, a periodic ZQ tick or the take of an MRW or ZQ request from the
-APB registers, so a requested MRW or ZQCAL START is never older than its
-request.
+The nine candidates are ranked one cycle ahead into a 9x9 older matrix, so only
+the select, the command mux and the timer update lie in the loop. The refresh
+candidate at its urgent level ranks first, then a bank under refresh force, and
+column commands rank above row commands. Age decides within each class, with
+equal ages going to the lower candidate number. Within a bank, an entry older
+than ``age_cap`` is offered before any row hit. A bank candidate is as old as
+its queue entry. The refresh candidate is as old as the scheduler's latest
+event, which is a refresh interval tick, a periodic ZQ tick or the take of an
+MRW or ZQ request from the APB registers, so a requested MRW or ZQCAL START is
+never older than its request.
 
 The arbiter keeps a read or write direction for column commands. A column
 candidate of the other direction that has aged masks the column candidates of
@@ -276,9 +276,19 @@ refreshed.
 
 Up to eight REFpb may be postponed, which covers 8 x 439 = 3512 cycles
 (3.9 us). A postponed refresh waits for its bank to close. From six postponed
-the due bank stops offering row hits and offers PRE once tRAS allows, and at
-eight the REFpb outranks every candidate. Eight postponed refreshes are caught
-up in 8 x 81 = 648 cycles at the tpbR2pbR spacing.
+the due bank stops offering row hits and offers PRE once tRAS allows. Its last
+column command and its PRE rank above every entry of the other banks, whose
+traffic could otherwise hold off the close for longer than an interval when
+column commands are far apart. At eight the REFpb outranks every candidate,
+and the other banks' candidates are held from the second cycle after the
+count reaches eight until the REFpb issues. Eight postponed refreshes are
+caught up in 8 x 81 = 648 cycles at the tpbR2pbR spacing.
+
+A pending MRW closes every bank and waits until each is precharged, but not for
+the tRFCpb of a bank just refreshed. tRFCpb (126 cycles) is longer than tREFIpb
+at the 0.25 x tREFI rate that JESD209-4 asks for above 85 C (122 ns, 109
+cycles), so a bank refreshed at the force level would still be in tRFCpb when
+the next interval brings the force level back.
 
 ZQ calibration is a ZQCAL START, then a ZQCAL LATCH 900 cycles later. Commands
 continue during the calibration, but no command may follow the latch for 27
@@ -1017,8 +1027,11 @@ Test            Traffic and what it shows
                 R latency bound checked on every beat, then reads to four
                 closed banks and a ZQ request that wait out the t_mrw of one
                 MRW, with an ACT of the older reads issued before ZQCAL START
-``finding9``    controller reset with an idle bank holding an open row
-``finding10``   four ports hammering one row of bank 0 while refresh falls due
+``finding9``    controller reset with an idle bank holding an open row, then
+                row hits on every bank at a t_ccd of 100, with the postponed
+                refresh count read from CONTROLLER held to eight
+``finding10``   four ports hammering one row of bank 0 while refresh falls due,
+                then an MRW during traffic at a t_refipb of 109
 ``finding11``   illegal 256-beat bursts, then legal traffic on the same port
 ``starve``      one write waiting in one bank while reads stream to two
                 others, and the reverse, then one read of port 3 to a bank
