@@ -108,6 +108,9 @@ module apb_registers
   // ---------------------------------------------------------------------------
   // Controller reset and handshake synchronizers
   // ---------------------------------------------------------------------------
+  // These are left out of the APB reset, so a handshake in flight is seen to
+  // its end. Each input is set by the controller reset, which also clears the
+  // handshake state at power-up through in_reset.
   logic in_reset;
   logic config_ack;
   logic status_toggle_apb;
@@ -116,7 +119,7 @@ module apb_registers
     .WIDTH (1)
   ) u_in_reset_sync (
     .clk   (apb_clk),
-    .reset (apb_reset),
+    .reset (1'b0),
     .d     (controller_reset),
     .q     (in_reset)
   );
@@ -128,7 +131,7 @@ module apb_registers
     .WIDTH (1)
   ) u_config_ack_sync (
     .clk   (apb_clk),
-    .reset (apb_reset),
+    .reset (1'b0),
     .d     (config_ack_q),
     .q     (config_ack)
   );
@@ -137,7 +140,7 @@ module apb_registers
     .WIDTH (1)
   ) u_status_toggle_sync (
     .clk   (apb_clk),
-    .reset (apb_reset),
+    .reset (1'b0),
     .d     (status_toggle_q),
     .q     (status_toggle_apb)
   );
@@ -167,11 +170,14 @@ module apb_registers
   logic          zq_write_request;
   logic          needs_handshake;
   logic          wait_maintenance;
+  logic          reset_waiting_q;
+  logic          access_reset;
+  logic          held_reset;
 
   assign word           = paddr[11:2];
   assign handshake_idle = (config_ack == config_request_q);
   assign reload_start   = (access_state == ACCESS_IDLE) & reload_pending & ~in_reset & handshake_idle;
-  assign access_start   = (access_state == ACCESS_IDLE) & psel & penable & ~pready &
+  assign access_start   = (access_state == ACCESS_IDLE) & psel & penable & ~pready & ~access_reset &
                           (in_reset | (handshake_idle & ~reload_pending));
 
   always_comb begin
@@ -197,36 +203,59 @@ module apb_registers
   assign needs_handshake = ~in_reset & (is_config | (word == ADDR_MRW) | zq_write_request);
 
   // ---------------------------------------------------------------------------
+  // APB reset against the handshake
+  // ---------------------------------------------------------------------------
+  // An APB reset that meets a request in flight waits for its acknowledge
+  // before the held words and the reload flag take their reset values, and
+  // the access logic stays in reset until then. The controller may be loading
+  // those words on every ctl_clk edge while the request is due, so changing
+  // them earlier could give it a mix of old and reset bits. The request
+  // toggle itself is never reset here, and the reload copy that follows the
+  // reset carries the reset values.
+  always_ff @(posedge apb_clk) begin
+    if (in_reset) begin
+      reset_waiting_q <= 1'b0;
+    end else begin
+      reset_waiting_q <= access_reset & ~handshake_idle;
+    end
+  end
+
+  assign access_reset = apb_reset | reset_waiting_q;
+  assign held_reset   = access_reset & (handshake_idle | in_reset);
+
+  // ---------------------------------------------------------------------------
   // Access sequence
   // ---------------------------------------------------------------------------
   // A write that changes controller state keeps PREADY low until the ctl_clk
   // side has copied every register, so the copied data never moves while the
   // request is outstanding.
   always_ff @(posedge apb_clk) begin
-    if (apb_reset) begin
-      access_state     <= ACCESS_IDLE;
-      pready           <= 1'b0;
-      pslverr          <= 1'b0;
+    if (in_reset) begin
       config_request_q <= 1'b0;
       reload_pending   <= 1'b1;
       reload_copy_q    <= 1'b1;
+    end else if (held_reset) begin
+      reload_pending   <= 1'b1;
+      reload_copy_q    <= 1'b1;
+    end else if (reload_start) begin
+      config_request_q <= ~config_request_q;
+      reload_pending   <= 1'b0;
+      reload_copy_q    <= 1'b1;
+    end else if (access_start && pwrite && !write_error && needs_handshake) begin
+      config_request_q <= ~config_request_q;
+      reload_copy_q    <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge apb_clk) begin
+    if (access_reset) begin
+      access_state     <= ACCESS_IDLE;
+      pready           <= 1'b0;
+      pslverr          <= 1'b0;
       wait_maintenance <= 1'b0;
     end else begin
       pready  <= 1'b0;
       pslverr <= 1'b0;
-
-      if (in_reset) begin
-        config_request_q <= 1'b0;
-        reload_pending   <= 1'b1;
-        reload_copy_q    <= 1'b1;
-      end else if (reload_start) begin
-        config_request_q <= ~config_request_q;
-        reload_pending   <= 1'b0;
-        reload_copy_q    <= 1'b1;
-      end else if (access_start && pwrite && !write_error && needs_handshake) begin
-        config_request_q <= ~config_request_q;
-        reload_copy_q    <= 1'b0;
-      end
 
       case (access_state)
         ACCESS_IDLE: begin
@@ -274,7 +303,7 @@ module apb_registers
   assign register_write = access_start & pwrite & ~write_error;
 
   always_ff @(posedge apb_clk) begin
-    if (apb_reset) begin
+    if (held_reset) begin
       apb_timing       <= TIMING_DEFAULT;
       apb_mr1          <= MR1_DEFAULT;
       apb_mr2          <= MR2_DEFAULT;
@@ -365,20 +394,22 @@ module apb_registers
   logic                   status_seen_q;
 
   // The copy is cleared while the controller is in reset, so a stale
-  // device_ready is never read back after the reset ends.
+  // device_ready is never read back after the reset ends. The seen bit keeps
+  // to the handshake through an APB reset, because a cleared seen bit could
+  // mark a snapshot as offered while the controller is reloading it.
   always_ff @(posedge apb_clk) begin
-    if (apb_reset) begin
-      apb_status    <= '0;
+    if (in_reset) begin
       status_seen_q <= 1'b0;
-    end else begin
-      if (status_toggle_apb != status_seen_q) begin
-        status_seen_q <= status_toggle_apb;
-      end
-      if (in_reset) begin
-        apb_status <= '0;
-      end else if (status_toggle_apb != status_seen_q) begin
-        apb_status <= status_snapshot_q;
-      end
+    end else if (status_toggle_apb != status_seen_q) begin
+      status_seen_q <= status_toggle_apb;
+    end
+  end
+
+  always_ff @(posedge apb_clk) begin
+    if (access_reset || in_reset) begin
+      apb_status <= '0;
+    end else if (status_toggle_apb != status_seen_q) begin
+      apb_status <= status_snapshot_q;
     end
   end
 
@@ -410,7 +441,7 @@ module apb_registers
   end
 
   always_ff @(posedge apb_clk) begin
-    if (apb_reset) begin
+    if (access_reset) begin
       prdata <= '0;
     end else if (access_start) begin
       prdata <= (pwrite || read_error) ? 32'h00000000 : read_word;
