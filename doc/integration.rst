@@ -314,8 +314,11 @@ Reset               Effect while asserted and during its sequence
 ``apb_presetn``     APB registers to their reset values, no APB transfer
 alone               completes, the controller runs on its own copy of the
                     configuration until the copy after the reset brings the
-                    default timing. AXI traffic, refresh and ZQ calibration
-                    continue, and the ECC counts and status are kept.
+                    default timing. A write whose copy is in flight still
+                    reaches the controller, and the registers are reset once
+                    it is acknowledged. AXI traffic, refresh and ZQ
+                    calibration continue, and the ECC counts and status are
+                    kept.
 Both                the block starts as after a power-up once both are
                     released, in either order
 ==================  ==========================================================

@@ -528,6 +528,13 @@ following holds.
 
 An APB access in the first cycle after the APB reset completes as normal.
 
+A configuration, MRW or ZQ write whose copy to the controller is in flight
+when the APB reset takes effect gets no APB response, but the controller still
+takes its words whole and issues the MRW or ZQ calibration that it requests.
+The APB registers take their reset values once the controller has acknowledged
+that copy, and no APB transfer completes before then, even after
+``apb_presetn`` has risen.
+
 Both resets
 -----------
 

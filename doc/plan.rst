@@ -126,7 +126,10 @@ list and a testbench assertion.
 apb_clk is asynchronous to the controller. Every APB crossing is a qualified
 crossing, with the data held in a register while a toggle handshake passes
 through ``sync_cell`` instances. The held data paths are bounded by
-``set_max_delay`` of one ctl_clk period (1.111 ns).
+``set_max_delay`` of one ctl_clk period (1.111 ns). The APB reset clears
+neither a toggle nor the synchronizers of a handshake, and an APB reset that
+meets a configuration copy in flight resets the held words only after its
+acknowledge has returned.
 
 Reset sequence
 --------------
@@ -1008,7 +1011,9 @@ Test            Traffic and what it shows
                 it, and AR, AW and W transfers waiting at the release, each
                 taken in the first cycle of its ready and checked
 ``reset_apb``   APB reset alone in mid-traffic, and an APB access in the
-                first cycle after it ends
+                first cycle after it ends, then APB resets that cut a TIMING0
+                write and an MRW write queued behind another MRW, with the
+                MRWs at the device counted
 ``finding1``    REFpb followed at once by ready ACTs to other banks
 ``finding2``    AW and AR to one line, with W held until R returns, then 48
                 lines written with a single-bit error in every write buffer
@@ -1036,8 +1041,9 @@ phases of existing runs. Three files look inside the design and are therefore
 compiled only by the project's own RTL runs, never by the sign-off or netlist
 runs. The crossbar wait checker is described under Crossbar wait. The held-word
 checker asserts that every word held for an APB crossing stays stable while
-its toggle is in flight, as ddrc timing exceptions, Multicycle paths and
-assertions, gives. The write buffer error injector flips one stored bit of every
+its toggle is in flight, through an APB reset too, as ddrc timing exceptions,
+Multicycle paths and assertions, gives. In the ``reset_apb`` run it also
+fails unless an APB reset met a copy that the controller was loading. The write buffer error injector flips one stored bit of every
 chunk written in the error phase of ``finding2``, stepping through the 128 data
 and 16 check bit positions of the chunk, and the run expects exactly that many
 corrected errors in the ECC register. Without the injector the phase is a

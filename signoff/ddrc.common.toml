@@ -90,7 +90,7 @@ reason = "configuration acknowledge and status toggles enter the APB domain thro
 scheme = "qualified"
 from   = ["u_apb.apb_timing", "u_apb.apb_mr*", "u_apb.apb_mrw_address", "u_apb.apb_mrw_data",
           "u_apb.apb_mrw_sequence", "u_apb.apb_zq_sequence", "u_apb.reload_copy_q"]
-reason = "held by the APB side from the request toggle until the acknowledge returns, and copied only while the synchronized request differs from the acknowledge"
+reason = "held by the APB side from the request toggle until the acknowledge returns, through an APB reset too, and copied only while the synchronized request differs from the acknowledge"
 
 # ------------------------------------------------------------------------------
 # Controller status copy
