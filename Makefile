@@ -104,6 +104,7 @@ ECO_LOGS        := $(BUILD)/logs/asap7/ddrc/eco
 ECO_REPORTS     := $(BUILD)/reports/asap7/ddrc/eco
 ECO_FLOW         = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(FLOW))
 ECO_HOLD_MARGIN ?= 5
+ECO_SETUP_MARGIN ?= 15
 
 ECO_INPUTS      := $(RESULTS)/6_final.odb flow/eco.tcl $(SYNTH_SDC) $(SHIFT_SDC)
 
@@ -114,7 +115,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_INPUTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	DB_IN=$< SDC_IN=$(CURDIR)/$(SYNTH_SDC) SPEF_IN=$(RESULTS)/6_final.spef \
 	    SHIFT_SDC_IN=$(CURDIR)/$(SHIFT_SDC) DB_OUT=$(ECO_RESULTS)/6_1_fill.odb REPORTS_DIR=$(ECO_REPORTS) \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	    $(OPENROAD_EXE) -threads $(NUM_CORES) -no_init -exit flow/eco.tcl > $(ECO_LOGS)/7_eco.log 2>&1 \
 	    || (tail -20 $(ECO_LOGS)/7_eco.log; exit 1)
 	grep -E "^(before|after|ECO)" $(ECO_LOGS)/7_eco.log

@@ -106,8 +106,10 @@ foreach mode {func shift} value {0 1} {
     set_case_analysis $value [get_ports {test_mode scan_en}]
 }
 
+# Setup is repaired to a margin, since sign-off read 5 ps less than this
+# session on an earlier layout (+19.7 against +24.6 ps at SS).
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 
 # Input port buffers
 # Timing repair can take out the buffer at an input port, which then meets
