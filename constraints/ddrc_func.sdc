@@ -128,6 +128,12 @@ foreach {chains reference period} [list \
     set_output_delay {*}$reference -min 0.0 $scan_outputs
 }
 
+# The ck_root chain starts on a sequencer flop, whose clock arrives about
+# 100 ps after the mean at FF. Its shift-mode hold padding then costs the
+# same path's functional setup at the ck_root period, so scan_in[14] keeps
+# only 10% of that period here.
+set_input_delay {*}$ck_root_reference -max [expr {0.1 * $ck_root_period}] [get_ports {scan_in[14]}]
+
 # -----------------------------------------------------------------------------
 # Asynchronous resets
 # -----------------------------------------------------------------------------

@@ -39,7 +39,16 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 
 # The specification budgets the scan ports in shift mode only. In functional
 # mode they keep the same 30% of the clock of their chain, so that no path
-# from or to them is left untimed.
+# from or to them is left untimed, but for scan_in[14] with 10%: it feeds the
+# ck_root chain's first flop, on the sequencer's late clock (functional
+# constraints, scan ports).
+[[timing.port]]
+name       = ["scan_in?14?"]
+modes      = ["func"]
+input_pct  = [0, 10]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+
 [[timing.port]]
 name       = ["scan_in*", "scan_out*"]
 modes      = ["func"]
