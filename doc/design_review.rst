@@ -264,6 +264,154 @@ with the ECO.
        bench)
      - added in the release 1.1 bench patch
 
+Cases found in release 1.1
+==========================
+
+The following cases were found by probes of release 1.1. Each is mended in
+the RTL of release 1.3, which is laid out anew, and each covering test fails
+on release 1.1's RTL and passes on release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - 20
+     - ACT-1 carries row bit 11 on CA3 and 0 on CA5, so rows that differ
+       only in bit 11 are one row of a JESD209-4 device (ACT-1 of row 0x0800
+       is CA 0x0D in place of 0x25).
+     - high
+     - The CS-low edge of ACT-1 is BA0 BA1 BA2 R16 R10 R11 (Interface
+       specification, CA encoding), and the device model decodes it so.
+     - ``finding1``: rows 0x0800 and 0x0000 of bank 5 written and read
+       back, each ACT-1 checked at the pins
+     - closed in release 1.3
+   * - 21
+     - With t_ccd of 100 and row hits on every bank, the other banks' column
+       commands rank above the due bank's close, and CONTROLLER reads 9 to
+       15 postponed.
+     - high
+     - A bank under refresh force ranks above every other entry for its
+       last column command and PRE, and at eight postponed the other banks
+       are held until the REFpb.
+     - ``finding9``, refresh backlog phase
+     - closed in release 1.3
+   * - 22
+     - With t_refipb 109 (below t_rfcpb 126), a pending MRW never issues,
+       because each forced REFpb takes the slot and leaves its bank within
+       tRFCpb, which counted as open. Every AXI request stalls.
+     - high
+     - The MRW waits for every bank to be precharged, and a bank within
+       tRFCpb of its REFpb counts as closed.
+     - ``finding10``, MRW phase at t_refipb 109
+     - closed in release 1.3
+   * - 23
+     - An APB reset while the controller loads the held configuration words
+       changes them under the copy, so one ctl_clk edge can take a bit-wise
+       mix and raise an MRW that nobody wrote.
+     - high
+     - An APB reset that meets a copy in flight takes effect once the
+       acknowledge has returned, or at once while the controller is in
+       reset. The held-word checker holds through the APB reset.
+     - ``reset_apb``, cut configuration and MRW writes, with the held-word
+       checker of the project's RTL runs
+     - closed in release 1.3
+   * - 24
+     - With the reset sequencer's drain line holding 1 at power-up, the
+       dividers are held from the first edge, and the domains never see the
+       reset while ``rst_n`` is low.
+     - medium
+     - The two stages that hold the dividers are cleared while the
+       synchronized ``rst_n`` is low, so the clocks run for the whole reset
+       and stop only between the release and the restart on a fixed edge.
+     - four-state check (``make check-xstate-rtl``), judged from 32 ck_root
+       edges after the assertion with the drain line full
+     - closed in release 1.3
+
+Review of the release 1.3 changes
+=================================
+
+The changes of release 1.3 to the reset sequence, refresh against traffic,
+MRW during traffic and the APB reset were reviewed against the requirements
+and the specification alone. The review worked power-up from any sequencer
+state, a 40-cycle reset and a reset during the hold, a forced bank waiting
+for tpbR2pbR at t_refipb 109, a pending MRW against queued reads, and APB
+resets during a copy, during the controller reset and at power-up. The
+following table gives each case and its outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 20 8
+
+   * - No.
+     - Case
+     - Severity
+     - Outcome or fix
+     - Covering test or run
+     - Status
+   * - S1
+     - The reset sequence from any power-up state, with ``rst_n`` low for 40
+       cycles and asserted again during the hold.
+     - none
+     - Every control output is 0 by edge 11, and the restart edge is fixed.
+     - four-state and phase checks
+     - no fault
+   * - S2
+     - A forced bank that reopens while its REFpb waits for tpbR2pbR would
+       let the count reach nine at t_refipb 109. The specification did not
+       say that a forced bank offers no ACT.
+     - high
+     - The RTL offers only PRE under force. The specification now says so
+       for refresh force and for a pending MRW.
+     - ``finding9``, ``finding10``
+     - fixed in the specification
+   * - S3
+     - A pending MRW could be starved by a bank that reopens each time all
+       banks close.
+     - high
+     - As S2: every bank under a pending MRW offers no ACT.
+     - ``finding10``
+     - fixed in the specification
+   * - S4
+     - The time to catch up eight postponed refreshes left out the ticks
+       that keep arriving.
+     - low
+     - The specification gives 648 x t_refipb / (t_refipb - 81) cycles.
+     - none (derivation)
+     - fixed in the specification
+   * - S5
+     - t_refipb and zq_interval are maxima, so rounding them up as the
+       other values makes refresh slower than the data sheet allows.
+     - low
+     - They are rounded down (Interface specification, Timing parameters).
+     - none (derivation)
+     - fixed in the specification
+   * - S6
+     - After an APB reset the copy that follows it loads the reset values
+       into the controller under traffic, so a hot device refreshed at
+       t_refipb 109 returns to 439, and the 3733 grade returns to values
+       that break its DRAM timing until software writes them again.
+     - medium
+     - None in release 1.3. This is the APB reset's behaviour since release
+       1.0. Software must write the configuration again before traffic
+       needs it, or keep ``apb_presetn`` high while the controller runs.
+     - ``reset_apb``
+     - open
+   * - S7
+     - The wait of an APB reset for the acknowledge of a copy in flight has
+       no bound if the controller is in reset.
+     - none
+     - The wait ends when the APB side sees the controller in reset, and the
+       copy after that reset replaces the lost one. The specification now
+       says so.
+     - ``reset_ctl``, ``reset_apb``
+     - fixed in the specification
+
 Review of the crossbar ECO
 ==========================
 

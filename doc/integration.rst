@@ -335,6 +335,12 @@ Both                the block starts as after a power-up once both are
                     released, in either order
 ==================  ==========================================================
 
+Because the copy after an APB reset brings the default timing into the
+running controller, software must write the timing registers again at once
+after an APB reset alone, and should keep ``apb_presetn`` high while traffic
+runs with values that the defaults would break (the 0.25 x tREFI refresh rate
+above 85 C, or the LPDDR4-3733 grade).
+
 The recommended bring-up order is the following.
 
 #. Hold both resets low with ck_root and apb_clk running.

@@ -459,7 +459,8 @@ Timing parameters
 
 The timing parameters are given in the following table. Every value is in
 ctl_clk cycles (2 tCK) unless the table says otherwise. Software programs each
-from the device data sheet, rounded up. A channel timer applies across all
+from the device data sheet, rounded up, except t_refipb and zq_interval,
+which are maxima and are rounded down. A channel timer applies across all
 banks and a bank timer to one bank. Each distance is counted from the first
 slot of the earlier command to the first slot of the later one.
 
@@ -557,7 +558,8 @@ A configuration, MRW or ZQ write whose copy to the controller is in flight
 when the APB reset takes effect gets no APB response, but the controller still
 takes its words whole and issues the MRW or ZQ calibration that it requests.
 The APB registers take their reset values once the controller has acknowledged
-that copy, and no APB transfer completes before then, even after
+that copy, or at once if the controller is in reset, whose own copy then
+replaces it. No APB transfer completes before then, even after
 ``apb_presetn`` has risen.
 
 Both resets
@@ -608,7 +610,7 @@ only delay commands. A bank being refreshed is unavailable for tRFCpb after its
 REFpb, and a REFpb waits for its bank to close. A due bank with an empty queue
 is closed at once. Up to eight REFpb may be postponed. From six postponed, the
 due bank stops serving row hits and is closed ahead of the other banks'
-requests. At eight, the other banks take no command from the second cycle
+requests, and it offers no ACT until its REFpb has issued. At eight, the other banks take no command from the second cycle
 after the count reaches eight until the REFpb has issued. After a ZQCAL LATCH
 no command issues for t_zqlat.
 
@@ -636,8 +638,8 @@ Mode register writes during traffic
 -----------------------------------
 
 A write to the MRW register asks for one MRW command. While it is pending,
-every bank stops serving row hits and is closed, and the MRW issues once all
-banks are closed. A bank within tRFCpb of its REFpb counts as closed. No
+every bank stops serving row hits, is closed and offers no ACT, and the MRW
+issues once all banks are closed. A bank within tRFCpb of its REFpb counts as closed. No
 command issues for t_mrw after it, and traffic then resumes. Its order against
 AXI requests accepted before or after the APB write is free. A second MRW or
 ZQ request waits, with ``apb_pready`` low, while the previous one of its kind

@@ -129,7 +129,8 @@ through ``sync_cell`` instances. The held data paths are bounded by
 ``set_max_delay`` of one ctl_clk period (1.111 ns). The APB reset clears
 neither a toggle nor the synchronizers of a handshake, and an APB reset that
 meets a configuration copy in flight resets the held words only after its
-acknowledge has returned.
+acknowledge has returned, or at once while the controller is in reset, whose
+own copy replaces the lost one.
 
 After either reset the APB side requests one copy of the whole configuration
 and holds every access until the copy is acknowledged (STATUS bit 1). The
@@ -306,8 +307,11 @@ column command and its PRE rank above every entry of the other banks, whose
 traffic could otherwise hold off the close for longer than an interval when
 column commands are far apart. At eight the REFpb outranks every candidate,
 and the other banks' candidates are held from the second cycle after the
-count reaches eight until the REFpb issues. Eight postponed refreshes are
-caught up in 8 x 81 = 648 cycles at the tpbR2pbR spacing.
+count reaches eight until the REFpb issues. A bank under refresh force
+offers no ACT until its REFpb, so a bank cannot reopen while it waits for
+tpbR2pbR. With REFpb at the tpbR2pbR spacing and ticks still arriving, eight
+postponed refreshes are caught up in 648 x t_refipb / (t_refipb - 81) cycles,
+795 at the reset value of 439 and 2,523 at 109.
 
 A pending MRW closes every bank and waits until each is precharged, but not for
 the tRFCpb of a bank just refreshed. tRFCpb (126 cycles) is longer than tREFIpb
