@@ -553,9 +553,14 @@ path-classes-test:
 # -----------------------------------------------------------------------------
 
 -include model/model.mk
--include tools/sim.mk
 -include tools/equivalence.mk
 -include tools/checks.mk
+
+# The testbench runs on the patched copy, whose bench files hold release 1.1's
+# crossbar rule. The locked files as they stand hold release 1.0's.
+.PHONY: sim sim-verilator sim-verilator-random sim-netlist
+sim sim-verilator sim-verilator-random sim-netlist: eco-source
+	$(ECO_SIM) $@
 
 clean:
 	rm -rf $(BUILD)
