@@ -129,7 +129,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_INPUTS)
 # whose slow cell would enter every arc from a clock port.
 # VIEWS_RESULTS names the layout, the release's by default.
 VIEWS         ?= $(CURDIR)/build/views
-LAYOUT_RUN    ?= eco-q4-eighth
+LAYOUT_RUN    ?= release-1.3
 VIEWS_RESULTS ?= $(ECO_RESULTS)
 VIEWS_COMMIT  ?= $$(git describe --always --dirty)
 VIEWS_INPUT    = DB_IN=$(VIEWS_RESULTS)/6_final.odb SPEF_IN=$(VIEWS_RESULTS)/6_final.spef \
@@ -459,7 +459,7 @@ grade-3733: eco-tree grade-3733-pins
 # checks, the clock report at SS and FF (runs/clock-tree-report-3733.txt),
 # scan shift, four-state reset and divider phase at the grade's ck_root
 # period, and the SLVT share
-GRADE_3733_LAYOUT_RUN ?= grade-3733
+GRADE_3733_LAYOUT_RUN ?= release-1.3-3733
 
 .PHONY: grade-3733-clock-report grade-3733-own-checks grade-3733-views grade-3733-views-check grade-3733-image
 grade-3733-clock-report: eco-tree

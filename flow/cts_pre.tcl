@@ -138,6 +138,36 @@ foreach domain {ctl dfi} offset {-2 2} {
     set buffer [$block findInst u_clock_reset.u_${domain}_div_buf]
     place_at $buffer -1.0 $offset
 
+    # An even run of inverters between the divider flop and its clock buffer
+    # is taken out, with their loads moved to the flop's output. Synthesis
+    # can leave one on the flop's QN and placement repair can split it with
+    # another, and the pair cost one layout 26 ps of insertion delay.
+    set inverters {}
+    set cell [driver_of [$buffer findITerm A]]
+    while {$cell ne "NULL" && [string match INV* [[$cell getMaster] getName]]} {
+        lappend inverters $cell
+        set cell [driver_of [first_input $cell]]
+    }
+    if {[llength $inverters] >= 2 && [llength $inverters] % 2 == 0} {
+        set source [[first_input [lindex $inverters end]] getNet]
+        set last [[lindex $inverters 0] findITerm Y]
+        foreach iterm [[$last getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $source
+            }
+        }
+        foreach inverter $inverters {
+            set net [[$inverter findITerm Y] getNet]
+            set loads [lsearch -all -inline [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]
+            if {[llength $loads] == 0} {
+                puts "divider inverter [$inverter getName] removed"
+                odb::dbInst_destroy $inverter
+                odb::dbNet_destroy $net
+            }
+        }
+    }
+
     # Cells between the divider flop and its clock buffer are on the clock
     # path too, so they join the flop and take SLVT. The divider also feeds
     # its own next state and a scan chain, whose wires are kept off the

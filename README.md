@@ -128,10 +128,12 @@ its smallest allowed value, 4.
 
 ## RTL freeze
 
-The RTL is frozen at commit `ed8eb55`, after the crossbar fix that a bench
-probe called for, now checked in the `starve` run. A later change to `rtl/`
-needs a reason from a sign-off report, a review finding or a failing test,
-and a run record. The frozen outline is set in the floorplan as absolute die
+The RTL of release 1.3 is frozen at commit `5d1a770`: release 1.1's crossbar
+arbiter, now in `rtl/port_crossbar.sv`, and the mends of design review cases
+20 to 24 (`runs/rtl-defects-1.3.rst`). Releases 1.0.1 and 1.1 were frozen at
+`ed8eb55`, release 1.1 with its ECO patch. A later change to `rtl/` needs a
+reason from a sign-off report, a review finding or a failing test, and a run
+record. The frozen outline is set in the floorplan as absolute die
 and core coordinates, and is given in the following table.
 
 | Outline | Width (um) | Height (um) | Area (um2) |
@@ -142,15 +144,18 @@ and core coordinates, and is given in the following table.
 ## Tools
 
 Sign-off is the installed `signoff` command, configured in `signoff/`:
-`signoff/ddrc.toml` for release 1.0.1's layout and
-`signoff/ddrc_eco_crossbar.toml` for release 1.1's, which include the same
-limits, and `signoff/ddrc_3733.toml` for the LPDDR4-3733 grade with the
-grade's limits; all three include the shared settings of
-`signoff/ddrc.common.toml` (`signoff run signoff/NAME.toml`, or several side
-by side with `make signoff SIGNOFF_CONFIGS="..."`). Only its SIGNOFF PASS
-counts as signed off. Two whole runs side by side took 218 minutes on this
-block, most of it in the exception audit of the functional mode, so the
-configuration sets `patience = 6`. The
+`signoff/ddrc.toml` for the 3600 grade and `signoff/ddrc_3733.toml` for the
+LPDDR4-3733 grade, each with its locked limits and both with the shared
+settings of `signoff/ddrc.common.toml` (`signoff run signoff/NAME.toml`, or
+both side by side with `make signoff`). Only its SIGNOFF PASS counts as
+signed off. Two whole runs side by side took about 3.5 hours on this block,
+most of it in the exception audit of the functional mode, so the
+configuration sets `patience = 6`. `signoff/ddrc_eco_crossbar.toml`, the
+crossbar ECO's scripts (`flow/eco_crossbar*.tcl`, `scripts/eco_patch.py`,
+`scripts/eco_def_compare.py`) and `eco/crossbar/rtl.patch` built and checked
+release 1.1 on release 1.0.1's routed database. Release 1.3's layout is a new
+run and needs none of them, so they are outside the build and CI, and they run
+at commit `16bcb76` (`make eco-crossbar-layout` and the targets beside it). The
 synthesis, layout, simulation and equivalence tools, their versions and the
 step each one runs are listed in `tools/README.rst`. Besides them the
 build needs OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform
@@ -164,8 +169,8 @@ tools are present and runs `scripts/ci.sh`: the bench, coverage and mutation
 checks of the sign-off command in the background, and beside them the flow to
 legal placement with its constraint checks,
 the equivalence proofs of the synthesized and placed netlists, the early
-sign-off, the floorplan check, the own scan, reset and phase checks, the
-checks of the crossbar ECO's scripts, and for the LPDDR4-3733 grade its
+sign-off, the floorplan check, the own scan, reset and phase checks, and for
+the LPDDR4-3733 grade its
 generated constraints, pin placement and class report scripts (each also
 seen to fail on a bad input) and the lock and design checks of
 `signoff/ddrc_3733.toml`, and the views' port comparison and GDS comparison
@@ -184,22 +189,19 @@ target runs the stages before it.
 | `make views-check`   | each view read back at its corner against the sign-off slacks, and each port's hold compared between the model and the netlist |
 | `make views-compare VIEWS_B=DIR` | two builds of the views compared, file by file and the GDS record by record |
 | `make clock-report`  | the clock tree report at SS and FF                                   |
-| `make signoff`       | both layouts, the `signoff` command on each configuration side by side, and the own checks on each layout |
+| `make signoff`       | both grades' layouts, the `signoff` command on each configuration side by side, and the own checks on each layout |
 | `make image`         | the layout picture in `doc/layout.png`                               |
 | `make early`         | the early sign-off run on the placed DEF                             |
 | `make ci-flow`       | synthesis to legal placement, with the flow's own checks             |
 | `make equivalence`   | equivalence of the synthesized and placed netlists to the RTL        |
-| `make eco-crossbar-layout` | the release 1.1 crossbar arbiter as a functional ECO on a copy of the routed layout (variant `eco-crossbar`, `runs/eco-crossbar-layout.rst`) |
-| `make own-checks-eco-crossbar` | the own checks on the ECO layout, its clock report and DEF comparison among them |
-| `make views-eco-crossbar` | the hand-off views of the ECO layout (`make views-check-eco-crossbar` reads them back) |
-| `make image-eco-crossbar` | the ECO layout's picture with the patch's cells marked, `doc/layout-eco-crossbar.png` |
+| `make eco-source`    | the patched copies of the RTL and bench under `build/eco-crossbar/src`, which the sign-off reads (`make eco-tree`: every file) |
 | `make own-checks`    | scan shift, four-state reset, divider phase and SLVT share           |
 | `make grade-3733`    | the LPDDR4-3733 grade's layout through its timing ECO (`GRADE=3733` in the patched tree) |
 | `make grade-3733-report` | the grade's worst paths by class at a stage (`GRADE_STAGE=place`, `grt` or `final`) |
 | `make grade-3733-own-checks` | the own scripts on the grade's layout, its clock report among them |
-| `make grade-3733-views` | the grade's hand-off views, with its LEF compared to release 1.1's |
+| `make grade-3733-views` | the grade's hand-off views, with its LEF compared to the 3600 grade's |
 | `make model`         | the Murphi models of line ordering and the arbiter loop              |
-| `make sim`           | the testbench in the simulator (`make sim-verilator` in Verilator)   |
+| `make sim`           | the testbench of the patched copy in the simulator (`make sim-verilator` in Verilator) |
 
 `QUEUE_DEPTH` (default 4) and `NUM_CORES` (default 8) can be set on the make
 command line. Build results go to `build/`, which is not part of the
