@@ -436,48 +436,40 @@ branches, third tree", section Run).
 A change to either SDC needs the ECO to run again, and the views
 must be built from its result.
 
-Release 1.1: crossbar ECO
-=========================
+Release 1.3 against release 1.1
+===============================
 
-Release 1.1 is release 1.0.1 with one functional ECO on its routed database:
-the line request arbiter of the port crossbar grants the port granted least
-recently (interface specification, section Bank queues and ports). The
-patch, its layout and its checks are given in the run record of the crossbar
-ECO. The following table gives what the SoC takes again and what stays.
+Release 1.3 mends five defects of release 1.1's RTL (design review cases 20
+to 24) and is laid out anew for both grades, with release 1.1's crossbar
+arbiter in the RTL. Four of the mends change what is seen at the ports: the
+CS-low edge of ACT-1 now carries R16 on CA3 and R11 on CA5, as JESD209-4
+defines it; the forwarded clocks run while ``rst_n`` is low; an APB reset that
+meets a configuration copy holds the APB port until the copy is acknowledged;
+and an MRW no longer waits out tRFCpb. The following table gives what the SoC
+takes again.
 
 ============================  ================================================
-Item                          Release 1.1 against release 1.0.1
+Item                          Release 1.3 against release 1.1
 ============================  ================================================
-Ports, pins, pin order        unchanged: the ECO's sign-off configuration
-                              holds them frozen against the release database
-                              and found no change (run ``signoff-seventh``)
-Die and core outline          unchanged, checked the same way
-M7 bands, supply pins, grid   unchanged: the special nets, blockages and
-                              pins of the DEF are byte for byte those of
-                              release 1.0.1, and none of the 3,912 M7 signal
-                              segments (3,896 before) lies in a band
-                              (``scripts/boundary_pins.py``)
-Placement                     unchanged but for the crossbar's cells: 147
-                              removed, 123 added, none moved
-Clock tree                    unchanged but for six ctl_clk sinks: the six
-                              new arbiter flops take the sites and the clock
-                              leaf of the six they replace
-Netlist, SPEF, DEF, GDS,      taken again from ``make views-eco-crossbar``
-Liberty models, hand-off SDC  (``build/views-eco-crossbar``)
-LEF abstract                  the same file, byte for byte, as release
-                              1.0.1's (``make views`` and ``make
-                              views-eco-crossbar``), so the SoC's floorplan
-                              keeps it
-Constraints                   unchanged: the same functional and shift SDC
+Ports, pin sides, die and     unchanged: the same ports on the same edges and
+core outline                  layers, placed under the same pin constraints,
+                              and the same outline (floorplan check)
+Pin positions                 moved along their edges: the pin placer follows
+                              the new cell placement, so 2,020 of the 2,048
+                              signal pins stand elsewhere on their edge (28
+                              keep their places, ``ck_root`` among them;
+                              placed DEF of commit ``16bcb76`` against the
+                              routed DEF of ``signoff-tenth``)
+LEF abstract                  a new one, from ``make views``
+M7 bands, supply pins, grid   built by the same floorplan scripts
+Netlist, SPEF, DEF, GDS,      taken again from ``make views``
+Liberty models, hand-off SDC
+Constraints                   the same, but for ``scan_in[14]``, which keeps
+                              10% of the ck_root period in the functional mode
 ============================  ================================================
 
-The clock figures at the boundary move by 0.3 ps at most (``make
-clock-report-eco-crossbar``, ``runs/clock-tree-report-eco-crossbar.txt``):
-``ctl_clk_out`` stands +27.9 ps from its port registers at SS (+27.8 in
-release 1.0.1) and +12.6 ps at FF, ``dfi_clk_out`` +22.8 and +14.7 ps, and
-insertion is 397.9 ps at SS against 420. Port budgets and their clocks are
-the same, so a top that met timing with release 1.0.1's views needs only
-the new views read again and its timing run again.
+The LPDDR4-3733 grade of release 1.3 keeps the pins of release 1.3's 3600
+grade, so the SoC's floorplan takes either grade of release 1.3.
 
 Hand-off views
 ==============
