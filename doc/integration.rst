@@ -403,7 +403,7 @@ limited to the cells it needs.
 - The slew and capacitance limits of the ``test_mode`` and ``scan_en`` nets are
   repaired with the case analysis lifted, because the timer gives a constant
   net no slew.
-- Hold is repaired with a margin of 5 ps, then setup.
+- Hold is repaired with a margin of 5 ps, then setup with a margin of 15 ps.
 - An input port that lost its buffer in timing repair gets one back beside its
   pin (``axi0_rready`` on ``eco-q4-eighth``, as on ``eco-q4-seventh``).
 - A ``scan_out`` port short of hold in shift mode gets delay at its buffer while
@@ -411,9 +411,10 @@ limited to the cells it needs.
 - The moved and new cells are legalized, their nets are routed again, and fill
   is placed.
 
-The worst slack of each scene before and after the ECO of ``eco-q4-eighth`` is
-given in the following table, in ps, as the ECO prints it. The figures after it
-leave out the parasitics of the rerouted nets. The last two columns are the
+The worst slack of each scene before and after the ECO of ``eco-q4-eighth``
+(release 1.0.1) is given in the following table, in ps, as the ECO prints it.
+Release 1.3's are in the run record of its sign-off
+(``runs/signoff-tenth.rst``). The figures after the ECO leave out the parasitics of the rerouted nets. The last two columns are the
 sign-off's timing check of the same layout, with its own extraction of every
 net. The ECO inserted 1,644 hold buffers and rerouted 3,425 nets.
 
