@@ -43,7 +43,7 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 # ck_root chain's first flop, on the sequencer's late clock (functional
 # constraints, scan ports).
 [[timing.port]]
-name       = ["scan_in?14?"]
+name       = ["scan_in[14]"]
 modes      = ["func"]
 input_pct  = [0, 10]
 driver     = "BUFx4_ASAP7_75t_R"
