@@ -477,7 +477,9 @@ Hand-off views
 
 ``make views`` builds the hand-off views into ``build/views`` from the
 database after the ECO, with a manifest that names the layout run, the commit
-and a checksum of each file. The views of run ``eco-q4-eighth`` were built at
+and a checksum of each file. Release 1.3's views have not yet been built or
+read back; the figures below are those of releases 1.0.1 and 1.1 and of the
+grade of release 1.1. The views of run ``eco-q4-eighth`` were built at
 commit ``3c76ac4``. They are listed in the following table, and none of them is
 committed.
 
