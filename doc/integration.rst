@@ -583,17 +583,20 @@ hold at the ports):
 LPDDR4-3733 grade: what the SoC takes
 =====================================
 
-The grade is a drop-in for the 3600 grade. Its layout keeps release 1.1's
-ports, pins, pin order and outline (the grade's sign-off configuration holds
-them frozen against release 1.1's DEF and found no change), and ``make
-grade-3733-views`` writes a LEF abstract that is release 1.1's byte for
-byte, so the SoC's floorplan, M7 bands and supply pins stay as they are.
+The grade is a drop-in for the 3600 grade of the same release. Its layout
+keeps that layout's ports, pins, pin order and outline (the grade's sign-off
+configuration holds them frozen against the 3600 grade's DEF, and found no
+change in runs ``signoff-ninth`` for release 1.1 and ``signoff-tenth`` for
+release 1.3), and ``make grade-3733-views`` writes a LEF abstract that must
+be the 3600 grade's byte for byte, so the SoC's floorplan, M7 bands and
+supply pins stay as they are.
 The SoC takes the grade's own netlist, SPEF, Liberty models and SDC of both
 modes (``build/views-3733``), and programs the timing registers of the next
 section before the controller reset ends. Port budgets are the same in
-picoseconds as the 3600 grade's, against the grade's clocks. The grade is
-signed off whole (run ``signoff-ninth``), and its views were read back
-against that run with ``make views-check``: 10 of 12 figures agree. The
+picoseconds as the 3600 grade's, against the grade's clocks. The grade of
+release 1.1 is signed off whole (run ``signoff-ninth``), and its views were
+read back against that run with ``make views-check``: 10 of 12 figures
+agree. The
 Liberty model's worst hold at the ports reads 18.3 ps (SS) and 11.8 ps (FF)
 below the netlist's, outside the readback limit of 2% of the period (10.7
 ps), and this stays a listed miss. The model is the pessimistic side: every
