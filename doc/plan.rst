@@ -402,9 +402,10 @@ A line request waits at the crossbar from the first cycle in which its port
 presents it to the cycle of its grant. The crossbar grants one request a cycle,
 to a port whose bank queue has space and whose bank is not already held in the
 output register, so a bank that was granted takes no request in the next cycle.
-Such a port is called a candidate. Release 1.0 is the frozen RTL, and release
-1.1 is that RTL with the crossbar ECO, which changes only the arbitration of
-line requests.
+Such a port is called a candidate. Release 1.0's arbiter is described first,
+because its bound is the premise of the second. Release 1.1 changed only the
+arbitration of line requests, as an ECO, and release 1.3's RTL holds that
+arbiter.
 
 Release 1.0, shared pointer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
