@@ -25,3 +25,6 @@ grade-3733-third,2026-12-21,4,grade with head-of-tree flops kept from the chain 
 ci-5fe9f4f,2026-12-21,4,CI test (bash .ci/run with an empty home) of a clean clone of 5fe9f4f alone on the machine: ci: 9 passed and 0 failed in 867 s (14.5 minutes) with the grade checks,,,,,,,,,,,README.md
 signoff-ninth,2026-12-22,4,whole sign-off of the LPDDR4-3733 grade with --record from a clean clone of 2100d4b (8 jobs; 208 minutes with the layout builds): SIGNOFF PASS ddrc_3733 29 passed; every own script passed; power 51.30 mW; SLVT 8.12%; worst live functional setup +39.1 ps SS,82356,18338,98355,14227.5,60.0,8.8 (SS func),0.0,11.6 (FF),0 at the router,0 judged,signoff-ninth.rst
 ci-6425a26,2026-12-22,4,CI test (env -i with PATH and an empty HOME; bash .ci/run) of a clean clone of 6425a26 alone on the machine: ci: 10 passed and 0 failed in 826 s (13.8 minutes) with the views scripts tests,,,,,,,,,,,README.md
+release-1.3-a7d6432,2026-12-22,4,3600 grade of release 1.3 with the divider inverter pair taken out (commit a7d6432; working tree; 4 threads); signoff run --only of 13 layout and timing checks passed; clock report insertion 401.0 ps SS,82253,18371,97916,14433,60.1,45.2 (SS func),0.0,7.6 (FF shift),0 at the router,pass (drc check),signoff-tenth.rst
+ci-1a15021,2026-12-22,4,CI test (env -i with PATH and an empty HOME; bash .ci/run) of a clean clone of 1a15021 beside the sign-off's two exception audits: ci: 10 passed and 0 failed in 1039 s (17.3 minutes),,,,,,,,,,,README.md
+signoff-tenth,2026-12-22,4,whole sign-off of release 1.3 with --record from a clean clone of 5d1a770 (both grades side by side; 7 jobs each; 239 min with the layout builds): SIGNOFF FAIL ddrc 27 passed and ddrc_3733 28 passed; both failed sdc on the scan_in[14] port entry only; 3600 clock report failed at SS (insertion 426.4 ps); power 52.31 and 54.04 mW,82245,18371,98477,not read,60.2,32.4 (SS func),0.0,12.1 (FF shift),0 at the router,0 judged,signoff-tenth.rst

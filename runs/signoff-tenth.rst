@@ -25,7 +25,7 @@ grade, each with 8 threads, one at a time (20:44 to 21:03 UTC), and started
 both configurations with 7 jobs each and the own scripts of both layouts
 beside them. The parallel checks ended at 22:33 (mutants of the grade at
 5,387 s); the two functional exception audits, one thread each, ran on after
-that. @END@
+that. Both runs ended at 00:43 UTC, 239 minutes after the start, with exit 2.
 
 Beside the run there were, from 22:08: a layout of the 3600 grade with 4
 threads in the working tree (section Clock tree insertion), the grade's
@@ -43,7 +43,29 @@ checksum.
 Verdict
 =======
 
-@VERDICT@
+Both configurations failed one check, sdc, on the same item, and passed
+every other check that applies. The own scripts passed on both layouts but
+for the 3600 grade's clock report at SS. The verdict lines were::
+
+   FAIL  sdc          21 of 23 items passed, 13447 s
+           fail input_delay/func: scan_in[14]: [0, 0.05556] ns against the mean clock arrival at SS (min at most 0, max at least 0.166667)
+           fail unmatched: 1 tighter limits bind nothing (optional = true where only some variants have it): [[timing.port]] scan_in?14? matches no port
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL ddrc (not signed off): 27 passed; failed: sdc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL ddrc_3733 (not signed off): 28 passed; failed: sdc; not applicable: antenna, rebuilt, levels, faults, record
+   CLOCK TREE MISS slow: insertion 426.4 ps over 420     (3600 grade)
+   CLOCK TREE PASS slow, fast                             (3733 grade, insertion 420.0 ps)
+
+Every other check passed in both: lock, size, placement, grid, structure,
+design, frozen (grade), lvs, crossings, equiv, macros, rtl, electrical,
+parasitics, corners, slack, bench (16 of 16), coverage (99.2% lines, 98.3%
+branches), power (52.31 mW at 3600, 54.04 mW at 3733, with the write window
+in the workload), ir (0.98% and 1.41%), routing, gatesim (24 of 24), drc (0),
+mutants (28 of 30 and 19 of 20 in both, survivors 7, 21 and 92), exceptions,
+constrained, clocks and goals (write line cycles 8.000). The own scripts
+passed: floorplan, scan final and placed, four-state RTL and synthesis
+(outputs 0 from edge 32 after the assertion), phase synthesis and final
+(edge 36), SLVT 8.30% and 8.96%.
 
 Timing
 ======
@@ -110,4 +132,21 @@ That layout has had no sign-off run.
 Not run or not met
 ==================
 
-@OPEN@
+- The sdc check of both configurations fails on ``scan_in[14]`` (section
+  Verdict): the port entry of commit ``5d1a770`` named it by a pattern that
+  matches no port. Commit ``1a15021`` names the port; the early sign-off of
+  the CI test of that commit passes sdc 23 of 23 with it. No whole run has
+  had it.
+- The 3600 grade's clock report fails at SS (section Clock tree insertion).
+  The layout of commit ``a7d6432`` mends it and passes the sign-off's size,
+  placement, grid, structure, macros, equiv, lvs, electrical, parasitics,
+  corners, slack, routing and drc checks (``signoff run --only``, 13 checks
+  in 1,180 s, working tree): functional setup +45.2 ps at SS and hold
+  +12.9 ps at FF, shift hold +7.6 ps at FF. Its bench, coverage, mutants,
+  gate-level, power, IR, crossings, rtl and audit checks were not run on it.
+- The record rows that this run wrote are not committed, because the 3600
+  grade's layout has changed since and a record of a failing run is no
+  reference for the release bars.
+- Release 1.3's hand-off views were not built or read back.
+- Pin positions moved against release 1.1 (integration notes, Release 1.3
+  against release 1.1); no check holds release 1.3's pins to release 1.1's.
