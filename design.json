@@ -45,6 +45,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=row_hits",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=reset_ctl",

@@ -481,9 +481,9 @@ module bank_machine
       cand_is_column_q  <= pick_valid && pick_column;
       cand_is_read_q    <= !pick_entry.write;
       cand_is_mwr_q     <= pick_entry.write && pick_entry.masked;
-      // Under refresh force the bank's last column command and PRE rank
-      // above every entry, since the other banks' traffic would otherwise
-      // hold off the close.
+      // Under refresh force the bank's last column command ranks first among
+      // the column commands and its PRE first among the row commands, since
+      // the other banks' traffic would otherwise hold off the close.
       cand_forced_q     <= pick_valid && refresh_force;
       // REFpb may follow in the cycle after next: no open row and tRP or
       // tRFCpb run out by then, and no ACT granted now.

@@ -302,8 +302,9 @@ module command_arbiter
   // ---------------------------------------------------------------------------
   // Older matrix
   // ---------------------------------------------------------------------------
-  // Ranking, highest first: the urgent refresh, a bank under refresh force,
-  // column commands, then age. Equal ages go to the lower index. A candidate
+  // Ranking, highest first: the urgent refresh, column commands, a bank under
+  // refresh force, then age. Equal ages go to the lower index. A forced close
+  // thus takes only a cycle in which no column command is eligible. A candidate
   // whose stamp or class changes raises cand_new and sits out the cycle in
   // which its row here is stale.
   logic [STAMP_BITS-1:0] age [CANDIDATES];
@@ -328,10 +329,10 @@ module command_arbiter
       for (int j = i + 1; j < CANDIDATES; j++) begin
         if (urgent[i] != urgent[j]) begin
           i_first = urgent[i];
-        end else if (cand_forced[i] != cand_forced[j]) begin
-          i_first = cand_forced[i];
         end else if (column_cand[i] != column_cand[j]) begin
           i_first = column_cand[i];
+        end else if (cand_forced[i] != cand_forced[j]) begin
+          i_first = cand_forced[i];
         end else begin
           i_first = (age[i] >= age[j]);
         end

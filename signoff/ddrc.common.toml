@@ -139,3 +139,19 @@ reason = "each port counts W beats from AWLEN, and WLAST is read only by a bench
 [[goal]]
 figure = "bench_write_line_cycles"
 max    = 8.0
+
+# ------------------------------------------------------------------------------
+# Throughput, row hits on every bank with refresh at the force level
+# ------------------------------------------------------------------------------
+
+# The bench's row_hits run keeps row hits on all eight banks, so refresh is
+# postponed to the force level and every REFpb needs a forced close. The
+# figures are the column commands at the DFI in the lowest of three windows of
+# 4,096 ctl_clk cycles, for reads and for writes: one every four cycles.
+[[goal]]
+figure = "bench_row_hit_read_columns"
+min    = 1024
+
+[[goal]]
+figure = "bench_row_hit_write_columns"
+min    = 1024
