@@ -296,9 +296,9 @@ on release 1.1's RTL and passes on release 1.3's.
        commands rank above the due bank's close, and CONTROLLER reads 9 to
        15 postponed.
      - high
-     - A bank under refresh force ranks above every other entry for its
-       last column command and PRE, and at eight postponed the other banks
-       are held until the REFpb.
+     - A bank under refresh force ranks first among the column commands for
+       its last column command and first among the row commands for its
+       PRE, and at eight postponed the other banks are held until the REFpb.
      - ``finding9``, refresh backlog phase
      - closed in release 1.3
    * - 22

@@ -609,9 +609,10 @@ Refresh and ZQ calibration never change data and never reorder requests. They
 only delay commands. A bank being refreshed is unavailable for tRFCpb after its
 REFpb, and a REFpb waits for its bank to close. A due bank with an empty queue
 is closed at once. Up to eight REFpb may be postponed. From six postponed, the
-due bank stops serving row hits and is closed ahead of the other banks'
-requests, and it offers no ACT until its REFpb has issued. At eight, the other banks take no command from the second cycle
-after the count reaches eight until the REFpb has issued. After a ZQCAL LATCH
+due bank stops serving row hits and is closed ahead of the other banks' row
+commands, in a cycle that no column command takes, and it offers no ACT until
+its REFpb has issued. At eight, the other banks take no command from the second
+cycle after the count reaches eight until the REFpb has issued. After a ZQCAL LATCH
 no command issues for t_zqlat.
 
 Timing changes during traffic

@@ -121,7 +121,8 @@ device timing      tRRD (ACT and REFpb both ways), tPPD, tCCD, tRCD, tRP, tWTR, 
                    tRFCpb, with no ACT to an open bank, no PRE to a closed one, no REFpb to an
                    open one and no column command without its row
 stale grant        no REFpb with nothing postponed and no ZQCAL START with nothing due
-slot rule          a due column command is never delayed by ACT-1 or ACT-2
+slot rule          a due column command is never delayed by ACT-1 or ACT-2, and below eight
+                   postponed by no other command
 bounded wait       every entry issues within 40 cycles of its arrival
 refresh            never more than eight postponed
 =================  ==========================================================================
@@ -151,11 +152,13 @@ models. The RTL must follow them or the models must be changed with it.
   refresh force before the bank offers PRE, so the two BL16 of a line are never
   split by a refresh.
 * The refresh candidate's stamp is the time its oldest postponed REFpb fell due.
-  Below six postponed it ranks below every entry, from six it ranks above them,
-  and at eight it outranks every candidate.
-* A bank under refresh force ranks above every entry for its PRE, because that PRE
-  has no entry stamp. Without this the forced bank loses to younger traffic and
-  refresh passed eight postponed in the model.
+  Below six postponed it ranks below every entry, from six it ranks above every
+  row command but below the column commands, and at eight it outranks every
+  candidate.
+* Column commands rank above row commands. Within each class a bank under
+  refresh force ranks first, because its PRE has no entry stamp. Without this the
+  forced bank loses to younger traffic and refresh passed eight postponed in the
+  model.
 * The slot rule is decided one cycle ahead, so it protects only column commands
   whose entry was in the queue when the ready bit of the row command was computed.
   An entry that arrives later can find its first slot taken by ACT. This costs
@@ -173,21 +176,21 @@ Each counterexample is written as a directed case in ``tests/cases/``.
 =========================  =========  ======  ==========================================  ============================
 run                        states     time    error reached                               directed case
 =========================  =========  ======  ==========================================  ============================
-message                    514,036    34 s    none
-WRITE_BEFORE_DATA          128,754    2 s     deadlock                                    model_write_before_data.txt
-B_BEFORE_QUEUE             58,993     0 s     read misses a write acknowledged before it  model_b_before_queue.txt
-NO_SAME_LINE_ORDER         79,357     1 s     same-line entries passed in a bank queue    model_same_line_order.txt
-NO_ID_ORDER                122,152    1 s     read returned out of acceptance order       model_id_order.txt
-ILLEGAL_TAKES_LINES        15,549     0 s     deadlock                                    model_illegal_burst.txt
-pipeline                   6,871,061  39 s    none
-NO_TWO_PART_MASK           2,947      0 s     CA slot collision with a second part        model_two_part_mask.txt
-NO_OWN_MASK                15,282     0 s     ZQCAL START with no calibration due         model_own_mask_zq.txt
-NO_ACT_REFPB_MASK          21,193     1 s     tRRD violated by ACT after REFpb            model_refpb_then_act.txt
-NO_PRE_MASK                5,756      0 s     tPPD violated                               model_pre_then_pre.txt
-NO_SLOT_RULE               2,999      1 s     column slot taken by the first part of ACT  model_column_slot.txt
-NO_REFRESH_FORCE           9,205,690  47 s    refresh never more than eight postponed     model_refresh_force.txt
-STRICT_COLUMN_SLOT         5,619      0 s     column slot taken by a one-part command     model_column_slot.txt
-SHORT_CCD                  2,235,095  10 s    every queued entry issues within the bound  model_short_ccd.txt
+message                    514,036    30 s    none
+WRITE_BEFORE_DATA          102,243    1 s     deadlock                                    model_write_before_data.txt
+B_BEFORE_QUEUE             55,553     1 s     read misses a write acknowledged before it  model_b_before_queue.txt
+NO_SAME_LINE_ORDER         5,717      0 s     same-line entries passed in a bank queue    model_same_line_order.txt
+NO_ID_ORDER                78,911     1 s     read returned out of acceptance order       model_id_order.txt
+ILLEGAL_TAKES_LINES        50,072     1 s     deadlock                                    model_illegal_burst.txt
+pipeline                   7,007,581  35 s    none
+NO_TWO_PART_MASK           2,962      0 s     CA slot collision with a second part        model_two_part_mask.txt
+NO_OWN_MASK                3,237      0 s     ZQCAL START with no calibration due         model_own_mask_zq.txt
+NO_ACT_REFPB_MASK          259,984    1 s     tRRD violated by ACT after REFpb            model_refpb_then_act.txt
+NO_PRE_MASK                5,772      0 s     tPPD violated                               model_pre_then_pre.txt
+NO_SLOT_RULE               11,914     0 s     column slot taken by the first part of ACT  model_column_slot.txt
+NO_REFRESH_FORCE           9,094,282  44 s    refresh never more than eight postponed     model_refresh_force.txt
+FORCE_ABOVE_COLUMNS        5,122,188  23 s    column slot taken by a one-part command     model_column_slot.txt
+SHORT_CCD                  2,480,877  11 s    every queued entry issues within the bound  model_short_ccd.txt
 =========================  =========  ======  ==========================================  ============================
 
 Each variant removes one rule. WRITE_BEFORE_DATA queues a write at AW, and the
@@ -206,12 +209,14 @@ commands, because a stale PRE or REFpb is already caught by the kind masks. With
 the ACT and REFpb mask, an ACT follows a REFpb in the next cycle. Without the PRE
 mask, PRE commands to two banks issue in consecutive cycles.
 
-Three results bear on the specification. A one-part PRE or REFpb can take a due
-column slot under oldest-first selection, so the slot rule keeps bursts free of
-two-part row commands only, and a read or write can slip by one dfi_clk cycle
-behind a PRE. With tCCD of one dfi_clk cycle every even cycle is a column slot, and
+Three results bear on the specification. Below eight postponed no command takes
+a due column slot: the slot rule keeps two-part row commands out of it, and the
+ranking of column commands above row commands keeps PRE and REFpb out, a forced
+close included. FORCE_ABOVE_COLUMNS ranks a bank under refresh force and the
+refresh candidate at the force level above the column commands, and a forced PRE
+then takes the slot, so the read or write slips by one dfi_clk cycle. With tCCD of one dfi_clk cycle every even cycle is a column slot, and
 a stream of row hits in one bank starves the ACT of another. The t_ccd register
 must therefore be 4 or more, or an aged row command must override the slot rule.
-NO_DIRECTION_RULE was also run (6,879,389 states, 37 s) and found no error, so at
+NO_DIRECTION_RULE was also run (6,996,317 states, 34 s) and found no error, so at
 this size oldest-first selection alone keeps both directions within the bound, and
 the direction rule is not shown to be needed by the model.

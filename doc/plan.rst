@@ -225,9 +225,9 @@ PRE or PREA                     every PRE and PREA (tPPD)
 
 The nine candidates are ranked one cycle ahead into a 9x9 older matrix, so only
 the select, the command mux and the timer update lie in the loop. The refresh
-candidate at its urgent level ranks first, then a bank under refresh force, and
-column commands rank above row commands. Age decides within each class, with
-equal ages going to the lower candidate number. Within a bank, an entry older
+candidate at its urgent level ranks first, and column commands rank above row
+commands. Within each class a bank under refresh force ranks first, and then
+age decides, with equal ages going to the lower candidate number. Within a bank, an entry older
 than ``age_cap`` is offered before any row hit. A bank candidate is as old as
 its queue entry. The refresh candidate is as old as the scheduler's latest
 event, which is a refresh interval tick, a periodic ZQ tick or the take of an
@@ -303,9 +303,11 @@ refreshed.
 Up to eight REFpb may be postponed, which covers 8 x 439 = 3512 cycles
 (3.9 us). A postponed refresh waits for its bank to close. From six postponed
 the due bank stops offering row hits and offers PRE once tRAS allows. Its last
-column command and its PRE rank above every entry of the other banks, whose
-traffic could otherwise hold off the close for longer than an interval when
-column commands are far apart. At eight the REFpb outranks every candidate,
+column command ranks first among the column commands and its PRE first among
+the row commands, since the other banks' traffic could otherwise hold off the
+close for longer than an interval when column commands are far apart. The PRE
+thus takes only a cycle in which no column command is eligible, and refresh
+costs no column slot while the other banks hold row hits. At eight the REFpb outranks every candidate,
 and the other banks' candidates are held from the second cycle after the
 count reaches eight until the REFpb issues. A bank under refresh force
 offers no ACT until its REFpb, so a bank cannot reopen while it waits for

@@ -18,7 +18,7 @@ RUMUR_FLAGS := --quiet --threads $(THREADS) --pack-state off --deadlock-detectio
 
 MESSAGE_VARIANTS  := WRITE_BEFORE_DATA B_BEFORE_QUEUE NO_SAME_LINE_ORDER NO_ID_ORDER ILLEGAL_TAKES_LINES
 PIPELINE_VARIANTS := NO_TWO_PART_MASK NO_OWN_MASK NO_ACT_REFPB_MASK NO_PRE_MASK NO_SLOT_RULE \
-                     NO_REFRESH_FORCE STRICT_COLUMN_SLOT SHORT_CCD
+                     NO_REFRESH_FORCE FORCE_ABOVE_COLUMNS SHORT_CCD
 
 EXPECT_WRITE_BEFORE_DATA   := deadlock
 EXPECT_B_BEFORE_QUEUE      := read misses a write acknowledged before it
@@ -31,7 +31,7 @@ EXPECT_NO_ACT_REFPB_MASK   := violated by ACT after REFpb
 EXPECT_NO_PRE_MASK         := tPPD violated
 EXPECT_NO_SLOT_RULE        := column slot taken by the
 EXPECT_NO_REFRESH_FORCE    := refresh never more than eight postponed
-EXPECT_STRICT_COLUMN_SLOT  := column slot taken by a one-part command
+EXPECT_FORCE_ABOVE_COLUMNS := column slot taken by a one-part command
 EXPECT_SHORT_CCD           := every queued entry issues within the wait limit
 
 # tCCD of one dfi_clk cycle leaves no free CA slot between column commands

@@ -36,7 +36,7 @@ const
   NO_SLOT_RULE       : false;
   NO_DIRECTION_RULE  : false;
   NO_REFRESH_FORCE   : false;
-  STRICT_COLUMN_SLOT : false;
+  FORCE_ABOVE_COLUMNS : false;
 
 -- -----------------------------------------------------------------------------
 -- Types
@@ -301,11 +301,18 @@ begin
   return cand[BANKS] = REFPB & postponed >= URGENT_AT;
 end;
 
--- A bank under refresh force ranks above every entry, because its PRE has no
--- entry stamp of its own and would otherwise lose to younger traffic.
+-- Column commands rank above row commands. Within each class a bank under
+-- refresh force ranks first, because its PRE has no entry stamp of its own
+-- and would otherwise lose to younger traffic, then age decides.
 function outranks(b: BankIndex; c: BankIndex): boolean;
 begin
-  if forced(b) | forced(c) then
+  if FORCE_ABOVE_COLUMNS & forced(b) != forced(c) then
+    return forced(b);
+  end;
+  if column(cand[b]) != column(cand[c]) then
+    return column(cand[b]);
+  end;
+  if forced(b) != forced(c) then
     return forced(b);
   end;
   return (b = 0) = first_older;
@@ -313,13 +320,15 @@ end;
 
 -- The refresh candidate's stamp is the time its oldest postponed REFpb fell
 -- due. Below the force level it is taken as younger than every entry, from
--- there on as older, and at the urgent level it outranks all.
-function refresh_first(): boolean;
+-- there on as older, and at the urgent level it outranks all. Below the
+-- urgent level it is a row command, so column commands rank above it.
+function refresh_over(b: BankIndex): boolean;
 begin
-  return urgent() | postponed >= FORCE_AT;
+  return urgent() | (postponed >= FORCE_AT & (FORCE_ABOVE_COLUMNS | !column(cand[b])));
 end;
 
--- Refresh at the force level first, then the oldest bank entry, then refresh or ZQ.
+-- The refresh candidate where it outranks every eligible bank, else the bank
+-- that no other eligible bank outranks, else nothing.
 function legal_pick(w: Pick): boolean;
 begin
   if w = BANKS+1 then
@@ -329,9 +338,9 @@ begin
     return false;
   end;
   if w = BANKS then
-    return refresh_first() | forall b: BankIndex do !eligible(b) end;
+    return forall b: BankIndex do !eligible(b) | refresh_over(b) end;
   end;
-  if eligible(BANKS) & refresh_first() then
+  if eligible(BANKS) & refresh_over(w) then
     return false;
   end;
   return forall b: BankIndex do b = w | !eligible(b) | !outranks(b, w) end;
@@ -421,10 +430,9 @@ ruleset w: Pick do
       assert issued != NOP | two_part(last_command)
              | forall b: BankIndex do !due[b] end
              "due column command not ready";
-      if STRICT_COLUMN_SLOT then
-        assert issued = NOP | forall b: BankIndex do !due[b] end
-               "column slot taken by a one-part command";
-      end;
+      -- below eight postponed no command at all takes a due column slot
+      assert issued = NOP | urgent() | forall b: BankIndex do !due[b] end
+             "column slot taken by a one-part command";
     end;
 
     -- ready bits for the next cycle, before this cycle's issue is seen
