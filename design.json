@@ -45,7 +45,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=row_hits",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=reset_ctl",

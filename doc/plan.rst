@@ -1123,7 +1123,10 @@ Test            Traffic and what it shows
                 MRW, with an ACT of the older reads issued before ZQCAL START
 ``finding9``    controller reset with an idle bank holding an open row, then
                 row hits on every bank at a t_ccd of 100, with the postponed
-                refresh count read from CONTROLLER held to eight
+                refresh count read from CONTROLLER held to eight, then
+                sustained row-hit writes and then reads on all eight banks at
+                the reset timing values, with the column commands at the DFI
+                counted in windows of 4,096 cycles
 ``finding10``   four ports hammering one row of bank 0 while refresh falls due,
                 then an MRW during traffic at a t_refipb of 109
 ``finding11``   illegal 256-beat bursts, then legal traffic on the same port
@@ -1142,6 +1145,18 @@ the DFI pins, from read data returned by the PHY and from write data enable
 respectively. The limit of each is 8.0, and each of the two phases must see at
 least three REFpb. The activity of the whole run, write phase included, is also used
 for the power and IR-drop analysis.
+
+Those windows see refresh below the force level, since each port keeps to its
+own banks and the other banks fall idle in turn. The last two phases of the
+finding9 run keep row hits on all eight banks: each port keeps eight four-line
+INCR bursts outstanding to its two banks in turn, each bank in one row with its
+columns in order. Refresh is then postponed to the force level, so that every
+REFpb needs a forced close, and CONTROLLER, read throughout, must show six
+postponed. After 3,000 cycles the RD, WR and MWR commands at the DFI are
+counted in three windows of 4,096 ctl_clk cycles, first for writes and then for
+reads. ``FIGURE row_hit_write_columns N`` and ``FIGURE row_hit_read_columns N``
+give the lowest window count, and each must be 1,024, one column command every
+four cycles.
 
 The sign-off bench holds at most twelve runs, so later cases are added as
 phases of existing runs. Three files look inside the design and are therefore
