@@ -99,28 +99,58 @@ set ctl_root [$block findNet [get_full_name [get_nets ctl_clk_root*]]]
 set target [mean_arrival [tree_sinks $ctl_root]]
 puts [format "branch balance target %.1f ps" $target]
 
+# A buffer taken out again: its loads go back to its input net.
+proc unbuffer {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $in_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+}
+
 # A branch is delayed between its driver and its head pins, and each new
 # buffer goes in front of the one before it, so the chain ends on the
 # branch's own last stage and the sinks keep their strong driver. The first
-# buffer is put at `toward` and the rest step back to the driver.
+# buffer is put at `toward` and the rest step back to the driver. The chain
+# aims 12 ps below the target and ends on the count whose mean lies nearest
+# that aim: a last buffer that overshoots by more than the branch fell short
+# is taken out again. One buffer moves a branch by up to 22 ps, and stopping
+# on the first count past the aim left branches up to 10 ps over the target
+# before routing and the latest sink over the insertion limit after it.
 proc pad_branch {head_pins sinks target label {toward {}}} {
     set added 0
+    set aim [expr {$target - 12.0}]
+    set mean [mean_arrival $sinks]
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $head_pins 0]] -filter "direction == output"]]
     set start [location_of [[ord::get_db_block] findInst [get_full_name $driver]]]
     if {$toward eq ""} {
         set toward $start
     }
-    while {[mean_arrival $sinks] < $target - 12.0 && $added < 24} {
+    while {$mean < $aim && $added < 24} {
         set share [expr {max(0.0, 1.0 - 0.2 * $added)}]
         set location [list [expr {[lindex $start 0] + $share * ([lindex $toward 0] - [lindex $start 0])}] \
                            [expr {[lindex $start 1] + $share * ([lindex $toward 1] - [lindex $start 1])}]]
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $head_pins -location $location \
-            -buffer_name ${label}_delay -net_name ${label}_delay
+        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $head_pins -location $location \
+            -buffer_name ${label}_delay -net_name ${label}_delay]
         estimate_parasitics -placement
+        set short [expr {$aim - $mean}]
+        set mean [mean_arrival $sinks]
+        if {$mean - $aim > $short} {
+            unbuffer [get_full_name $buffer]
+            estimate_parasitics -placement
+            set mean [mean_arrival $sinks]
+            break
+        }
         set head_pins [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $head_pins 0]] -filter "direction == output"]] -filter "direction == input"]
         incr added
     }
-    puts [format "%-50s %2d delay buffers, mean %.1f ps" $label $added [mean_arrival $sinks]]
+    puts [format "%-50s %2d delay buffers, mean %.1f ps" $label $added $mean]
 }
 
 proc load_pins {net} {
