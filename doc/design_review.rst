@@ -411,6 +411,19 @@ following table gives each case and its outcome.
        says so.
      - ``reset_ctl``, ``reset_apb``
      - fixed in the specification
+   * - S8
+     - With row hits on every bank, refresh sits at six postponed and each
+       REFpb needs a forced close. A bank under refresh force ranked above
+       the column commands, so its PRE took cycles in which another bank's
+       RD-1 or WR-1 was due: 1,021 to 1,023 column commands in 4,096 cycles
+       against 1,024 (8.016 cycles a line).
+     - medium
+     - Column commands rank above row commands, and a bank under refresh
+       force ranks first within each class, so a forced close takes only a
+       cycle that no column command takes.
+     - ``finding9``, row-hit phases; pipeline model, variant
+       FORCE_ABOVE_COLUMNS
+     - closed in release 1.3
 
 Review of the crossbar ECO
 ==========================
