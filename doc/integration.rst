@@ -446,8 +446,11 @@ arbiter in the RTL. Four of the mends change what is seen at the ports: the
 CS-low edge of ACT-1 now carries R16 on CA3 and R11 on CA5, as JESD209-4
 defines it; the forwarded clocks run while ``rst_n`` is low; an APB reset that
 meets a configuration copy holds the APB port until the copy is acknowledged;
-and an MRW no longer waits out tRFCpb. The following table gives what the SoC
-takes again.
+and an MRW no longer waits out tRFCpb. The refresh backlog is held to eight
+by a forced close of the due bank from six postponed, which takes only
+cycles that no column command takes, so row hits on every bank keep one line
+every eight ctl_clk cycles (design review S8). The following table gives
+what the SoC takes again.
 
 ============================  ================================================
 Item                          Release 1.3 against release 1.1
@@ -456,11 +459,12 @@ Ports, pin sides, die and     unchanged: the same ports on the same edges and
 core outline                  layers, placed under the same pin constraints,
                               and the same outline (floorplan check)
 Pin positions                 moved along their edges: the pin placer follows
-                              the new cell placement, so 2,020 of the 2,048
-                              signal pins stand elsewhere on their edge (28
-                              keep their places, ``ck_root`` among them;
-                              placed DEF of commit ``16bcb76`` against the
-                              routed DEF of ``signoff-tenth``)
+                              the new cell placement, so 1,967 of the 2,048
+                              signal pins stand elsewhere on their edge (81
+                              keep their places, ``ck_root`` among them, and
+                              no pin changes edge; placed DEF of commit
+                              ``16bcb76`` against the routed DEF of
+                              ``signoff-eleventh``)
 LEF abstract                  a new one, from ``make views``
 M7 bands, supply pins, grid   built by the same floorplan scripts
 Netlist, SPEF, DEF, GDS,      taken again from ``make views``
