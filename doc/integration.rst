@@ -481,11 +481,12 @@ Hand-off views
 
 ``make views`` builds the hand-off views into ``build/views`` from the
 database after the ECO, with a manifest that names the layout run, the commit
-and a checksum of each file. Release 1.3's views have not yet been built or
-read back; the figures below are those of releases 1.0.1 and 1.1 and of the
-grade of release 1.1. The views of run ``eco-q4-eighth`` were built at
-commit ``3c76ac4``. They are listed in the following table, and none of them is
-committed.
+and a checksum of each file. Release 1.3's views were built from the layouts
+of run ``signoff-eleventh`` (DEFs equal by checksum, built in the working
+tree at commit ``184ab0b`` with 8 threads), the 3600 grade's into
+``build/views`` and the 3733 grade's into ``build/views-3733``, whose LEF is
+the 3600 grade's byte for byte. They are listed in the following table, and
+none of them is committed.
 
 =======================  ================================================  =============  ==============
 View                     Contents                                          Corner         Target
@@ -517,44 +518,29 @@ in the platform, so the GDS carries their LEF abstracts.
 
 ``make views-check`` reads each view back in a plain timer at its corner and
 compares its worst setup and hold with the sign-off run of the same layout
-(limit 2% of the ck_root period, 11.1 ps). A model carries no register to
-register hold check, so the model's hold is compared with the netlist's port
-paths. The results on ``eco-q4-eighth``, against its sign-off timing run, are
-given in the following table.
+(limit 2% of the ck_root period, 11.1 ps at 3600 and 10.7 ps at 3733). A
+model carries no register to register hold check, so the model's hold is
+compared with the netlist's port paths. Release 1.3's views were compared
+with the sign-off's slack check of the same layouts (``signoff run --only
+slack,electrical`` in the working tree, DEFs equal by checksum to
+``signoff-eleventh``'s); all 24 figures agree, the widest gap 4.1 ps, as the
+following table gives (sign-off or netlist port figure in brackets).
 
-=====================  ======  ===============  ===============  ==============
-View                   Corner  Setup (ps)       Hold (ps)        Compared with
-=====================  ======  ===============  ===============  ==============
-Netlist, SPEF, func    SS      +18.1 (+19.7)    +44.8 (+43.7)    sign-off
-Netlist, SPEF, shift   SS      +878.0 (+878.8)  +44.8 (+43.7)    sign-off
-Liberty model, func    SS      +20.0 (+19.7)    +53.2 (+56.6)    sign-off, ports
-Netlist, SPEF, func    FF      +196.1 (+194.8)  +12.9 (+12.3)    sign-off
-Netlist, SPEF, shift   FF      +1004.4          +11.3 (+12.3)    sign-off
-                               (+1004.6)
-Liberty model, func    FF      +196.8 (+194.8)  +11.5 (+13.1)    sign-off, ports
-=====================  ======  ===============  ===============  ==============
+=====================  ======  =================  =================  =================  =================
+View                   Corner  Setup, 3600 (ps)   Hold, 3600 (ps)    Setup, 3733 (ps)   Hold, 3733 (ps)
+=====================  ======  =================  =================  =================  =================
+Netlist, SPEF, func    SS      +17.6 (+19.7)      +43.1 (+44.8)      +30.6 (+34.6)      +46.3 (+46.6)
+Netlist, SPEF, shift   SS      +913.3 (+917.4)    +43.1 (+44.8)      +882.5 (+880.5)    +46.3 (+46.6)
+Liberty model, func    SS      +17.6 (+19.7)      +50.7 (+54.8)      +30.6 (+34.6)      +52.4 (+50.4)
+Netlist, SPEF, func    FF      +242.7 (+245.1)    +13.3 (+12.7)      +223.8 (+225.1)    +13.2 (+13.1)
+Netlist, SPEF, shift   FF      +1010.9 (+1012.7)  +10.7 (+8.8)       +977.4 (+975.7)    +9.6 (+9.4)
+Liberty model, func    FF      +242.6 (+245.1)    +13.0 (+14.5)      +223.5 (+225.1)    +13.9 (+13.2)
+=====================  ======  =================  =================  =================  =================
 
-For release 1.1, ``make views-eco-crossbar`` builds the same views from the
-ECO's database into ``build/views-eco-crossbar`` (manifest layout run
-``eco-crossbar``), and ``make views-check-eco-crossbar`` compares them with
-the whole sign-off of the ECO's configuration (run ``signoff-seventh``). All
-twelve figures agree, the widest gap 3.1 ps, as the following table gives.
-
-=====================  ======  ===============  ===============  ==============
-View                   Corner  Setup (ps)       Hold (ps)        Compared with
-=====================  ======  ===============  ===============  ==============
-Netlist, SPEF, func    SS      +18.8 (+20.4)    +44.7 (+43.6)    sign-off
-Netlist, SPEF, shift   SS      +877.1 (+878.3)  +44.7 (+43.6)    sign-off
-Liberty model, func    SS      +20.7 (+20.4)    +53.5 (+56.6)    sign-off, ports
-Netlist, SPEF, func    FF      +196.5 (+195.2)  +12.8 (+12.2)    sign-off
-Netlist, SPEF, shift   FF      +1004.1          +11.0 (+11.8)    sign-off
-                               (+1004.4)
-Liberty model, func    FF      +197.2 (+195.2)  +11.9 (+13.1)    sign-off, ports
-=====================  ======  ===============  ===============  ==============
-
-Since the readback gives the models the block's derates (below), the same
-views read the models' port hold 52.1 ps at SS and 11.8 ps at FF, against
-the netlist's 56.6 and 13.1 ps, still within the limit.
+Releases 1.0.1 and 1.1 and the grade of release 1.1 had their views read
+back in the same way (run records Hand-off views of the eighth layout,
+Crossbar ECO of release 1.1, record, and Whole sign-off of the LPDDR4-3733
+grade, record).
 
 The merged GDS went through no DRC or LVS of its own, and the LEF and the
 models were not tried in a top-level layout. The models have no pin for the
