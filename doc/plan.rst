@@ -307,9 +307,9 @@ column command ranks first among the column commands and its PRE first among
 the row commands, since the other banks' traffic could otherwise hold off the
 close for longer than an interval when column commands are far apart. The PRE
 thus takes only a cycle in which no column command is eligible, and refresh
-costs no column slot while the other banks hold row hits. At eight the REFpb outranks every candidate,
-and the other banks' candidates are held from the second cycle after the
-count reaches eight until the REFpb issues. A bank under refresh force
+costs no column slot while the other banks hold row hits. At eight the REFpb
+outranks every candidate, and the other banks' candidates are held from the
+second cycle after the count reaches eight until the REFpb issues. A bank under refresh force
 offers no ACT until its REFpb, so a bank cannot reopen while it waits for
 tpbR2pbR. With REFpb at the tpbR2pbR spacing and ticks still arriving, eight
 postponed refreshes are caught up in 648 x t_refipb / (t_refipb - 81) cycles,
