@@ -89,7 +89,7 @@ than four cycles in the whole read phase: the count raced the device
 model's edge. The counts are now read a quarter ck_root period after the
 edge.
 
-Results in the simulator (Poppy, seed 1), the column commands of each
+Results in the simulator (seed 1), the column commands of each
 window, writes then reads:
 
 ====================================  ====================================  ==============================
