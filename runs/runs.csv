@@ -30,3 +30,4 @@ ci-1a15021,2026-12-22,4,CI test (env -i with PATH and an empty HOME; bash .ci/ru
 signoff-tenth,2026-12-22,4,whole sign-off of release 1.3 with --record from a clean clone of 5d1a770 (both grades side by side; 7 jobs each; 239 min with the layout builds): SIGNOFF FAIL ddrc 27 passed and ddrc_3733 28 passed; both failed sdc on the scan_in[14] port entry only; 3600 clock report failed at SS (insertion 426.4 ps); power 52.31 and 54.04 mW,82245,18371,98477,not read,60.2,32.4 (SS func),0.0,12.1 (FF shift),0 at the router,0 judged,signoff-tenth.rst
 signoff-eleventh,2026-12-23,4,whole sign-off of release 1.3 with --record from a clean clone of 294f082 (both grades side by side; 7 jobs each; 171 min after the layout builds): SIGNOFF PASS ddrc 28 passed and ddrc_3733 29 passed; every own script passed; insertion 415.1 and 410.5 ps SS; power 52.34 and 54.29 mW; row-hit column commands 1024 in every window,82473,18371,98907,14309,60.2,19.7 (SS func),0.0,8.8 (FF shift),0 at the router,0 judged,signoff-eleventh.rst
 ci-04d0fa7,2026-12-23,4,CI test (env -i with PATH and an empty HOME; bash .ci/run) of a clean clone of 04d0fa7 beside the sign-off's exception audits: ci: 10 passed and 0 failed in 839 s (14.0 minutes),,,,,,,,,,,README.md
+ci-94924df,2026-12-23,4,CI test (env -i with PATH and an empty HOME; bash .ci/run) of a clean clone of 94924df alone on the machine: ci: 10 passed and 0 failed in 902 s (15.0 minutes),,,,,,,,,,,README.md
